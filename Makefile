@@ -167,12 +167,26 @@ abstract-acq_corr: final-acq_corr
 
 # CI entry: model, bench and mutants at both levels, the partition through
 # placement with its checks, and the early sign-off checks of both levels
-.PHONY: ci ci-function ci-braille_acq
-ci: ci-function ci-acq_corr ci-braille_acq
+ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-acq_corr ci-braille_acq
+.PHONY: ci $(ci_steps)
 
-ci-function:
+# Every step runs, and the last line counts them for CI
+ci:
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
 	python3 model/check_model.py
+
+ci-function-braille_acq:
 	signoff run signoff/braille_acq.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/braille_acq_function
+
+ci-function-acq_corr:
 	signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/acq_corr_function
 
 ci-braille_acq: synth-braille_acq

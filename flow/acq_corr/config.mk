@@ -49,6 +49,9 @@ export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
+# Extracted wires read slower than the estimates, so repair leaves room on slew and load.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 
 # CTS
 export LAYER_PARASITICS_FILE = flow/common/clock_rc.tcl

@@ -11,7 +11,6 @@ module code_jump #(
     output logic [12:0]      state
 );
 
-    localparam int STEP_W = $clog2(STEPS);
     localparam int SIZE = 13 * 13;
 
     // Row r of matrix i is the mask of old bits that XOR into new bit r after
@@ -39,31 +38,35 @@ module code_jump #(
 
     localparam logic [STEPS*SIZE-1:0] MATRICES = jump_matrices();
 
-    logic              running;
-    logic [STEP_W-1:0] step;
-    logic [STEPS-1:0]  remaining;
-    logic [SIZE-1:0]   matrix;
-    logic [12:0]       jumped;
+    logic             running;
+    logic [STEPS-1:0] stage;
+    logic [STEPS-1:0] remaining;
+    logic [SIZE-1:0]  matrix;
+    logic [12:0]      jumped;
 
-    assign matrix = MATRICES[SIZE*step +: SIZE];
+    // The step is kept one-hot, so each matrix bit is an OR of stage bits and the
+    // jump stays short enough for one cycle.
+    always_comb begin
+        matrix = '0;
+        for (int i = 0; i < STEPS; i++)
+            if (stage[i])
+                matrix = matrix | MATRICES[i*SIZE +: SIZE];
+    end
 
     always_comb begin
         for (int r = 0; r < 13; r++)
             jumped[r] = ^(matrix[r*13 +: 13] & state);
     end
 
+    assign running = |stage;
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            running <= 1'b0;
-            step <= '0;
-        end else if (load) begin
-            running <= 1'b1;
-            step <= '0;
-        end else if (step == STEP_W'(STEPS - 1)) begin
-            running <= 1'b0;
-        end else if (running) begin
-            step <= step + 1'b1;
-        end
+        if (rst)
+            stage <= '0;
+        else if (load)
+            stage <= STEPS'(1);
+        else
+            stage <= stage << 1;
     end
 
     always_ff @(posedge clk) begin
