@@ -184,10 +184,10 @@ ci-model:
 	python3 model/check_model.py
 
 ci-function-braille_acq:
-	signoff run signoff/braille_acq.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/braille_acq_function
+	signoff run signoff/braille_acq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/braille_acq_function
 
 ci-function-acq_corr:
-	signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/acq_corr_function
+	signoff run signoff/acq_corr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/acq_corr_function
 
 ci-braille_acq: synth-braille_acq
 	signoff run signoff/braille_acq.toml --early $(braille_acq_results)/1_2_yosys.v --out build/ci/braille_acq_early
@@ -204,3 +204,20 @@ pictures: picture-braille_acq
 	mkdir -p doc/pictures
 	convert $(braille_acq_results)/3_place_cells.png -resize 800x -colors 32 doc/pictures/braille_acq_placed.png
 	convert $(acq_corr_results)/3_place_cells.png -resize 400x -colors 32 doc/pictures/acq_corr_placed.png
+
+# Own checks of the targets that sign-off does not measure
+include tools/checks.mk
+
+# Sign-off of every level from the committed files: the partition to GDS and its views,
+# the top on those views to GDS, the command at each level, then the own checks on the
+# final databases. It takes hours, so CI leaves it out.
+.PHONY: signoff signoff-acq_corr signoff-braille_acq
+signoff: signoff-acq_corr signoff-braille_acq
+	$(MAKE) --no-print-directory own-checks CHECKS_STAGE=6_final
+
+signoff-acq_corr: abstract-acq_corr
+	signoff run signoff/acq_corr.toml -j $(NUM_CORES)
+
+signoff-braille_acq: abstract-acq_corr
+	$(MAKE) --no-print-directory final-braille_acq
+	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views)

@@ -22,7 +22,7 @@ braille_acq_pins_files :=
 braille_acq_global_files := flow/braille_acq/scan_stitch.tcl
 braille_acq_resize_files := flow/braille_acq/repair_setup.tcl
 braille_acq_detail_files := flow/braille_acq/supplies.tcl
-braille_acq_cts_files := flow/common/clock_rc.tcl flow/braille_acq/tree_srams_off.tcl flow/common/tree_repair.tcl \
+braille_acq_cts_files := flow/common/clock_rc.tcl flow/braille_acq/tree_srams_off.tcl flow/common/tree_repair.tcl flow/braille_acq/tree_post.tcl \
 	$(braille_acq_constraints)
 braille_acq_grt_files := flow/common/clock_rc.tcl flow/braille_acq/route_setup.tcl
 braille_acq_route_files :=
@@ -100,7 +100,7 @@ braille_acq_corr_stem := $(notdir $(braille_acq_corr_source))_views
 braille_acq_corr_work := build/flow/braille_acq/corr_views
 braille_acq_corr_results := $(braille_acq_corr_work)/results/asap7/acq_corr/base
 braille_acq_corr_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/acq_corr/config.mk WORK_HOME=$(braille_acq_corr_work) \
+	DESIGN_CONFIG=flow/acq_corr/config.mk WORK_HOME=$(braille_acq_corr_work) FLOW_VARIANT=base \
 	NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: prelim-views-acq_corr

@@ -58,8 +58,15 @@ export POST_DETAIL_PLACE_TCL = $(BRAILLE_ACQ_FLOW)/supplies.tcl
 # to a partition pin and the partition's tree inside follow the corners alike
 export LAYER_PARASITICS_FILE = $(BRAILLE_ACQ_ROOT)/flow/common/clock_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Balanced levels give the gated branches as many buffers as the free ones
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_srams_off.tcl
-export POST_CTS_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/tree_repair.tcl
+export POST_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_post.tcl
+export TREE_REPAIR_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/tree_repair.tcl
+export TREE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TREE_SPLIT_BUFFER = BUFx8_ASAP7_75t_L
+export TREE_LEAF_TOLERANCE = 10
+export TREE_LEAF_ROUNDS = 8
 export TREE_SDC_FILES = $(BRAILLE_ACQ_FLOW)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Paths into a partition are timed by its view here and flat at sign-off,
