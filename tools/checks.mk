@@ -6,6 +6,8 @@ checks_odb = build/flow/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/$(CHECKS_STAGE).
 
 .PHONY: own-checks four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-share-braille_acq
 own-checks: four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-share-braille_acq
+.PHONY: check-top-braille_acq utilization-acq_corr scan-shift-braille_acq
+own-checks: check-top-braille_acq utilization-acq_corr scan-shift-braille_acq
 
 # RTL
 four-state:
@@ -23,3 +25,22 @@ vt-share-acq_corr:
 
 vt-share-braille_acq:
 	python3 tools/vt_share.py $(call checks_odb,braille_acq)
+
+# The top's channels, outline, pin order and sides, and routing layers
+TOP_PIN_ORDER ?= flow/braille_acq/pin_order.txt
+check-top-braille_acq:
+	CHECK_ODB=$(call checks_odb,braille_acq) CHECK_PIN_ORDER=$(TOP_PIN_ORDER) \
+		openroad -no_init -exit -threads 1 tools/check_top.tcl
+
+# The partition's utilization, on its final database unless CHECKS_STAGE is given
+utilization-acq_corr: CHECKS_STAGE = 6_final
+utilization-acq_corr:
+	CHECK_ODB=$(call checks_odb,acq_corr) CHECK_CONFIG=flow/acq_corr/config.mk \
+		openroad -no_init -exit -threads 1 tools/check_utilization.tcl
+
+# Every chain of the top, through the partitions' own netlists; CORR_VARIANT names the
+# partition's variant where the top runs in another
+CORR_VARIANT ?= $(FLOW_VARIANT)
+scan-shift-braille_acq:
+	python3 tools/scan_shift.py $(call checks_odb,braille_acq) \
+		build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)/$(CHECKS_STAGE).odb
