@@ -47,9 +47,12 @@ proc put_macro {inst x y orient} {
     global dbu site_width row_height
     set x [snap $x $site_width]
     set y [snap $y $row_height]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    # place_macro moves the macro onto the routing tracks; a mirrored SRAM placed by
+    # setLocation alone left its pins between tracks, and the router found no path to them
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
     puts [format "floorplan: %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
 }
 
