@@ -44,3 +44,63 @@ CORR_VARIANT ?= $(FLOW_VARIANT)
 scan-shift-braille_acq:
 	python3 tools/scan_shift.py $(call checks_odb,braille_acq) \
 		build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)/$(CHECKS_STAGE).odb
+
+# Flat timing of the top with its four routed partitions, every mode at both corners:
+# make flat-timing FLAT_STAGE=4_cts times that stage of the top, with a netlist written
+# from its database if it has none. Without the top's SPEF it is a trial and never passes.
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_STAGE ?= 6_final
+FLAT_JOBS ?= 3
+FLAT_SDC_DIR ?= constraints/braille_acq
+flat_out := build/checks/flat/$(FLAT_STAGE)
+flat_partition := build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)
+flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(FLOW_VARIANT)
+flat_logs := $(foreach mode,func shift bist,$(flat_out)/$(mode)_slow.log $(flat_out)/$(mode)_fast.log)
+
+# Kit libraries of a corner as the platform lists them, and the SRAMs' typical views
+flat_kit = $(wordlist 2,1000,$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/acq_corr/config.mk print-$(1)_NLDM_LIB_FILES))
+flat_srams := $(foreach macro,fakeram7_256x256 fakeram7_128x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+flat_liberty_slow = $(call flat_kit,WC) $(flat_srams)
+flat_liberty_fast = $(call flat_kit,BC) $(flat_srams)
+
+ifeq ($(FLAT_STAGE),6_final)
+flat_top_netlist := $(flat_top)/6_final.v
+flat_top_spef := $(flat_top)/6_final.spef
+else
+flat_top_netlist := $(or $(wildcard $(flat_top)/$(FLAT_STAGE).v),$(flat_out)/braille_acq.v)
+flat_top_spef := $(wildcard $(flat_top)/$(FLAT_STAGE).spef)
+endif
+
+# The verdict reads the sessions' result lines: mode, corner, verdict, trial, setup,
+# TNS, hold, failing setup and hold endpoints, skew, skew in a partition and where
+.PHONY: flat-timing $(flat_logs)
+flat-timing:
+	@mkdir -p $(flat_out)
+	@rm -f $(flat_out)/*.result
+	$(if $(filter $(flat_out)/%,$(flat_top_netlist)),printf 'source %s\nread_db %s\nwrite_verilog -remove_cells [find_physical_only_masters] %s\n' \
+		$(FLOW_HOME)/scripts/util.tcl $(flat_top)/$(FLAT_STAGE).odb $(flat_top_netlist) | REPORTS_DIR=$(flat_out) \
+		openroad -no_init -exit -threads 1 /dev/stdin >$(flat_out)/braille_acq.log 2>&1 || rm -f $(flat_top_netlist))
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(FLAT_JOBS) $(flat_logs)
+	@cat $(flat_out)/*.result 2>/dev/null | awk -v stage=$(FLAT_STAGE) -v sessions=$(words $(flat_logs)) ' \
+		function worst(key, value, at, lowest) { \
+			if (!(key in figure) || (lowest ? value < figure[key] : value > figure[key])) { figure[key] = value; where[key] = at } } \
+		{ runs++; at = $$1 " " $$2; failed += $$3 != "PASS"; trial += $$4; \
+		  worst("setup", $$5, at, 1); worst("hold", $$7, at, 1); worst("skew", $$10, at, 0); worst("partition", $$11, $$12 ", " at, 0) } \
+		END { \
+			if (!runs) { printf "FLAT FAIL at %s: no session finished\n", stage; exit 1 } \
+			verdict = failed || trial || runs < sessions ? "FAIL" : "PASS"; \
+			printf "FLAT %s at %s%s: %d of %d sessions pass, setup %+.1f ps (%s), hold %+.1f ps (%s), skew %.1f ps (%s), in a partition %.1f ps (%s)\n", \
+				verdict, stage, trial ? ", a trial without the top SPEF" : "", runs - failed, sessions, \
+				figure["setup"], where["setup"], figure["hold"], where["hold"], figure["skew"], where["skew"], \
+				figure["partition"], where["partition"]; \
+			exit verdict == "FAIL" }'
+
+$(flat_logs): $(flat_out)/%.log:
+	@mkdir -p $(@D)
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(@D) \
+		FLAT_LIBERTY='$(flat_liberty_$(word 2,$(subst _, ,$*)))' FLAT_SDC=$(FLAT_SDC_DIR)/$(word 1,$(subst _, ,$*)).sdc \
+		FLAT_NETLISTS='$(flat_partition)/6_final.v $(flat_top_netlist)' FLAT_TOP=braille_acq FLAT_TOP_SPEF='$(flat_top_spef)' \
+		FLAT_PARTITION=acq_corr FLAT_INSTANCES='u_corr0 u_corr1 u_corr2 u_corr3' FLAT_PARTITION_SPEF=$(flat_partition)/6_final.spef \
+		sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl >$@ 2>&1; \
+		grep -E '^$(subst _, ,$*): (FAIL|PASS|TRIAL)' $@ || echo "$(subst _, ,$*): FAIL sta stopped, see $@"
