@@ -195,15 +195,16 @@ ci-braille_acq: synth-braille_acq
 # Top level
 -include flow/braille_acq/braille_acq.mk
 
-# Layout pictures for the documents, scaled from the placed databases
+# Layout pictures for the documents, scaled from the final databases
+PICTURE_STAGE ?= 6_final
 .PHONY: pictures
 pictures: picture-braille_acq
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(acq_corr_results)/3_place.odb \
-		PICTURE_STEM=$(abspath $(acq_corr_results))/3_place \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(acq_corr_results)/$(PICTURE_STAGE).odb \
+		PICTURE_STEM=$(abspath $(acq_corr_results))/$(PICTURE_STAGE) \
 		openroad -no_init -exit flow/braille_acq/picture.tcl
 	mkdir -p doc/pictures
-	convert $(braille_acq_results)/3_place_cells.png -resize 800x -colors 32 doc/pictures/braille_acq_placed.png
-	convert $(acq_corr_results)/3_place_cells.png -resize 400x -colors 32 doc/pictures/acq_corr_placed.png
+	convert $(braille_acq_results)/$(PICTURE_STAGE)_routes.png -resize 800x -colors 32 doc/pictures/braille_acq_routed.png
+	convert $(acq_corr_results)/$(PICTURE_STAGE)_routes.png -resize 400x -colors 32 doc/pictures/acq_corr_routed.png
 
 # Own checks of the targets that sign-off does not measure
 include tools/checks.mk
@@ -214,6 +215,7 @@ include tools/checks.mk
 .PHONY: signoff signoff-acq_corr signoff-braille_acq
 signoff: signoff-acq_corr signoff-braille_acq
 	$(MAKE) --no-print-directory own-checks CHECKS_STAGE=6_final
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
 
 signoff-acq_corr: abstract-acq_corr
 	signoff run signoff/acq_corr.toml -j $(NUM_CORES)

@@ -307,3 +307,29 @@ level              configuration               contents
 The limits of both levels are the specification's (signoff/NAME.limits.toml).
 The throughput goal reads the figure ``bench_cycles_per_four``, which the
 sustained run prints as ``FIGURE cycles_per_four N``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e902743. Later RTL changes need a reason from a
+report, a review or a failing test, and are recorded in runs/ with it.
+
+The south pin order is the one in flow/braille_acq/pin_order.txt at that
+commit, west to east: ``cand_data`` (from bit 0), ``cand_valid``,
+``cand_ready``, ``smp_valid``, ``smp_data`` (from bit 0), ``smp_ready``,
+``res_valid``, ``res_ready``, ``res_data`` (from bit 0). It is held from
+now on, and the floorplan places the queue, the snapshot group and the
+collector by it.
+
+The measured partition holds about 48,600 cells at synthesis, 1.8 times the
+estimate, so the outlines are larger than the plan's first figures:
+
+==============  ========================  =====================================
+level           outline                   basis
+==============  ========================  =====================================
+``acq_corr``    119.88 x 119.88 um die,   54% utilization of the scan netlist
+                117.72 um square core     with the SRAMs and their halos
+``braille_acq`` 534.06 x 267.03 um        2:1, as wide as four partitions,
+                                          three 10 um channels and the side
+                                          margins need
+==============  ========================  =====================================

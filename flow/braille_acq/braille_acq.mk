@@ -77,11 +77,11 @@ tree-timing-braille_acq:
 		TIMING_SPEF=$(braille_acq_results)/$(TIMING_STAGE).spef
 
 
-# Pictures of the placement: cells and pins, and the supply grid
+# Pictures of a stage: cells and pins, the supply grid, and the routes
 .PHONY: picture-braille_acq
 picture-braille_acq:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(braille_acq_results)/3_place.odb \
-		PICTURE_STEM=$(abspath $(braille_acq_results))/3_place \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(braille_acq_results)/$(PICTURE_STAGE).odb \
+		PICTURE_STEM=$(abspath $(braille_acq_results))/$(PICTURE_STAGE) \
 		openroad -no_init -exit flow/braille_acq/picture.tcl
 
 .PHONY: early-braille_acq
