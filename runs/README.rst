@@ -24,6 +24,8 @@ r05   6a695d0     detail place   +43.8      0          +5.3       4.8%      --  
 r06   6a695d0     detail place   +44.1      0          +7.0       --        --     6,822
 r07   3945eb8     clock tree     +77.5      0          +10.0      --        --     --
 r07   3945eb8     final          +28.4      0          +6.7       0         0      7,195 (50,853 cells)
+r08   e902743     clock tree     +90.0      0          +8.6       --        --     --
+r08   e902743     final          +20.0      0          +6.0       0         0      7,231 (48,702 at synthesis)
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -37,6 +39,8 @@ Records
 - r06_routability.rst: the placer's routability mode costs no time and changes nothing, so it stays.
 - r07_first_route.rst: the partition from RTL to GDS in 53 minutes, routed clean, with its views
   and the first full sign-off run.
+- r08_frozen_rtl.rst: the partition on the frozen RTL with an input hold margin and slew margin
+  in the repairs: hold and slews close at sign-off; the RTL proof and one clock pin stay open.
 
 Runs of braille_acq
 ===================

@@ -50,11 +50,13 @@ constraints' own budget.
 Sign-off
 --------
 
-``signoff run signoff/acq_corr.toml`` on the routed database (build/signoff
-run on the layout of this run) gives 22 checks passed, DRC and LVS among
-them, with setup +20.0 ps and hold +6.0 ps over all modes and corners,
-29.3 mW on the virus run, and the partition's static IR drop within its
-0.6% share:
+``signoff run signoff/acq_corr.toml --record`` on the routed database
+gives SIGNOFF OPEN: 25 checks pass, DRC and LVS among them, and the two
+open ones are listed below. Setup is +20.0 ps and hold +6.0 ps over all
+modes and corners, the virus run draws 29.3 mW, and the static IR drop is
+0.44% (3.1 mV) against the partition's 0.6% share. Coverage is 98.5% of
+lines and 99.2% of branches, and the mutants check catches 29 of 30 and 16
+of 20.
 
 ====================================  ===============  ===============
 item                                  r07              r08

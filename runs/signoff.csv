@@ -2,14 +2,15 @@ name,figure,value
 acq_corr,bench_cycles_per_four,10242
 acq_corr,bench_virus_from_ns,21495
 acq_corr,bench_virus_to_ns,31219
-acq_corr,cell_area_um2,7194.94
+acq_corr,cell_area_um2,7231.02
 acq_corr,core_area_um2,13858
 acq_corr,die_area_um2,14371.2
 acq_corr,excepted_endpoints,0
 acq_corr,exceptions,8
-acq_corr,hold_slack_ns,-0.004889
+acq_corr,hold_slack_ns,0.006
 acq_corr,period_ns,1
-acq_corr,setup_slack_ns,0.028373
-acq_corr,synth_cells,48571
-acq_corr,timed_endpoints,41785
-acq_corr,wire_length_um,221943
+acq_corr,power_mw,29.3155
+acq_corr,setup_slack_ns,0.020005
+acq_corr,synth_cells,48702
+acq_corr,timed_endpoints,41783
+acq_corr,wire_length_um,224667
