@@ -93,7 +93,7 @@ First review
      - medium
      - The partition is sized from the scan netlist, about 104 um.
      - placed utilization in CI (tools/check_floorplan), final utilization
-       at sign-off
+       by make utilization-acq_corr and at sign-off
    * - R9
      - The last six beats of a capture are never written: 10,230 beats are
        1,278 words and six beats.
@@ -134,7 +134,8 @@ First review
      - The floorplan script reads the pin order from one committed file and
        places the queue, the snapshot group and the collector by their pin
        groups.
-     - top floorplan run; tools/check_floorplan checks pin sides and order
+     - top floorplan run; tools/check_top.tcl (make check-top-braille_acq)
+       checks pin sides and order
    * - R15
      - Capping ``DELAYS`` at 32 cut the accepted range of 28 to 48.
      - low
