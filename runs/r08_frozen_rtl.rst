@@ -81,10 +81,10 @@ Two items stay open, listed in signoff/pending:
   have no reset and share a next state, ``u_mbist.check_odd[0]`` into
   ``u_mbist.bist_addr[0]`` among them (the netlist's ``check_odd[1]`` takes
   ``bist_addr[0]`` as its D). In the RTL the two can start apart, in the
-  netlist they can't. Equivalence with the synthesized netlist passes, and
-  so does every gate-level bench run, ``mbist`` and ``mbist_fault`` among
-  them. Keeping such registers apart needs a partition rerun, which this run
-  did not have time for.
+  netlist they can't. The same BIST logic passed this check in r07,
+  though, so that merge may not be the whole cause, and the cause is not
+  settled. Equivalence with the synthesized netlist passes, and so does
+  every gate-level bench run, ``mbist`` and ``mbist_fault`` among them.
 
 The views were written as in r07, one corner a session from the final SDC
 without ``set_driving_cell``. The slow view's clock tree paths are 205 to
