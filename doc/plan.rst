@@ -324,12 +324,12 @@ collector by it.
 The measured partition holds about 48,600 cells at synthesis, 1.8 times the
 estimate, so the outlines are larger than the plan's first figures:
 
-==============  ========================  =====================================
-level           outline                   basis
-==============  ========================  =====================================
-``acq_corr``    119.88 x 119.88 um die,   54% utilization of the scan netlist
-                117.72 um square core     with the SRAMs and their halos
-``braille_acq`` 534.06 x 267.03 um        2:1, as wide as four partitions,
-                                          three 10 um channels and the side
-                                          margins need
-==============  ========================  =====================================
+================  ========================  =====================================
+level             outline                   basis
+================  ========================  =====================================
+``acq_corr``      119.88 x 119.88 um die,   54% utilization of the scan netlist
+                  117.72 um square core     with the SRAMs and their halos
+``braille_acq``   534.06 x 267.03 um        2:1, as wide as four partitions,
+                                            three 10 um channels and the side
+                                            margins need
+================  ========================  =====================================

@@ -68,10 +68,19 @@ t12   5d15342     clock tree     +8.8       0          +16.2      --        --  
 t12   1e89ab5     global route   +1.9       0          +20.0      0%        --     2,434 (27,784 cells)
 t13   ce6f2af     clock tree     0.0        0          +17.7      --        --     --
 t13   ce6f2af     global route   -23.5      -0.11      --         0%        --     --
+t14   abe1e16     clock tree     +1.0       0          +20.0      --        --     --
+t14   abe1e16     global route   +5.1       0          +20.0      0%        --     --
+t14   abe1e16     detailed rt.   --         --         --         --        --     -- (route stopped, DRT-0255)
+t15   105c3ea     clock tree     +0.3       0          +19.8      --        --     --
+t15   105c3ea     global route   +5.5       0          +20.2      0%        --     --
+t15   105c3ea     final          -56.6      -0.64      -28.9      0%        46     --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
 and the overflow is that of the global route itself.
+t14 is a trial variant on preliminary views; t15 is the base run on the
+partition's final views (r08), and its DRC column is the detailed router's
+marker count.
 
 - t01_first_top_placement.rst: the first placement of the top, its floorplan
   figures and the three RTL structures that miss 1 GHz.
@@ -85,6 +94,12 @@ and the overflow is that of the global route itself.
   partitions by their views, the top's own LEF of the partition that the
   router can reach, a global route with no overflow, and the detailed route
   that stops at the partitions' north pins.
+- t14_tree_balance.rst: early leaves and the partitions' clock pins delayed
+  to the late registers' arrival; mirrored SRAMs placed onto the routing
+  tracks.
+- t15_first_routed_top.rst: the top routed to GDS and through its first
+  full sign-off and flat timing; the misses that the ECO and the next runs
+  must close.
 
 Power virus
 ===========

@@ -1,5 +1,5 @@
 t14: the top's tree balanced by leaves, and the mirrored SRAMs' pins
-===================================================================
+====================================================================
 
 t14 is a trial variant of the top (FLOW_VARIANT=trial, commits e902743 to
 abe1e16) on preliminary partition views written from r08's clock tree. It

@@ -46,8 +46,12 @@ $(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/part
 	mkdir -p $(@D)
 	LEF_ODB=$(braille_acq_lef_source) LEF_OUT=$@ openroad -no_init -exit flow/braille_acq/partition_lef.tcl
 
-# The top runs on four threads, with the partition views chosen above
-braille_acq_orfs := $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=4,$(braille_acq_orfs)) \
+# The top runs on four threads unless told otherwise, with the partition views chosen above.
+# Detailed routing stops after eight passes: in t15 the last 46 markers, at the partitions'
+# north pins, stayed from the fifth pass on, and each further pass took three minutes.
+BRAILLE_ACQ_CORES ?= 4
+braille_acq_orfs := $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(BRAILLE_ACQ_CORES),$(braille_acq_orfs)) \
+	DETAILED_ROUTE_END_ITERATION=8 \
 	ACQ_CORR_VIEWS=$(abspath $(braille_acq_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef)) \
 	ADDITIONAL_GDS=$(abspath $(braille_acq_gds)) GDS_ALLOW_EMPTY='fakeram.*$(if $(braille_acq_gds),,|acq_corr)'
 
@@ -113,3 +117,14 @@ prelim-views-acq_corr:
 			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract || exit 1; \
 	done
 	cp $(braille_acq_corr_results)/acq_corr.lef $(braille_acq_corr_results)/acq_corr_*.lib $(braille_acq_prelim_views)/
+
+# ECO on the routed top, in a variant of its own: repairs against the extracted wires,
+# an incremental route of the changed nets, then the final report and GDS
+braille_acq_eco := build/flow/braille_acq/results/asap7/braille_acq/eco
+braille_acq_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(braille_acq_orfs))
+.PHONY: eco-braille_acq
+eco-braille_acq: final-braille_acq
+	mkdir -p $(braille_acq_eco) build/flow/braille_acq/logs/asap7/braille_acq/eco build/flow/braille_acq/reports/asap7/braille_acq/eco
+	cp $(addprefix $(braille_acq_results)/,6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_eco)/
+	$(braille_acq_eco_orfs) run RUN_SCRIPT=flow/braille_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(braille_acq_eco_orfs) do-6_report do-gds
