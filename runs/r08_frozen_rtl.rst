@@ -47,6 +47,13 @@ The fast-corner hold figure is scan_in[0] into its first flop, read against
 the flow's extra 20 ps of input margin, so the path holds 15.7 ps at the
 constraints' own budget.
 
+.. image:: ../doc/pictures/acq_corr_routed.png
+   :width: 320
+
+The routed partition: the two sum SRAMs at the north-center, the bin banks
+west and east, the data pins on the south edge and the test pins on the
+north edge.
+
 Sign-off
 --------
 
