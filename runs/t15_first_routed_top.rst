@@ -60,8 +60,13 @@ Flow, with the SPEF read at each corner::
     tns max -644.44
 
 ``signoff run signoff/braille_acq.toml --record -D
-corr_views=build/flow/acq_corr/views`` on this layout is summed up in the
-README and signoff/pending. The main misses:
+corr_views=build/flow/acq_corr/views`` on this layout gives SIGNOFF OPEN:
+23 checks pass, among them DRC (on the 292 of 1,458 windows that the deck
+drew), gatesim with the BIST runs, equiv, rtl, crossings, clocks, grid and
+power (159.5 mW on the virus run). Coverage is 99.1% of lines and 99.3% of
+branches, and the mutants check catches 30 of 30 and 20 of 20. Open are
+routing, ir, lvs, slack, electrical and levels (the partition's own run is
+OPEN). The misses:
 
 =====================================  ============================  ===================
 item                                   figure                        limit
@@ -110,3 +115,16 @@ The balance was made with placement estimates of the clock wires (M5
 resistance), and the routed tree differs from them by up to 90 ps. The next
 step is to balance again after global route, with its parasitics, and to
 keep the clock on the layers that the estimate assumes.
+
+ECO
+---
+
+flow/braille_acq/eco.tcl (``make eco-braille_acq``) reads the routed
+database with its SPEF at each corner, repairs slews with the partition's
+margins and then setup and hold with the flow's hold margin, legalizes only
+new and resized cells, strips the wires of every net whose pins changed and
+routes them again. Its first run on t15 read the same slack as the final
+report (setup -56.6 ps, hold -28.9 ps), inserted 19 buffers for slew and
+280 hold buffers and left 583 nets to route again; the router's first pass
+ended with 1,850 markers. The run had not finished when this record was
+written, so the script is not proven yet.
