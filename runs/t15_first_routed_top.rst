@@ -124,7 +124,22 @@ database with its SPEF at each corner, repairs slews with the partition's
 margins and then setup and hold with the flow's hold margin, legalizes only
 new and resized cells, strips the wires of every net whose pins changed and
 routes them again. Its first run on t15 read the same slack as the final
-report (setup -56.6 ps, hold -28.9 ps), inserted 19 buffers for slew and
-280 hold buffers and left 583 nets to route again; the router's first pass
-ended with 1,850 markers. The run had not finished when this record was
-written, so the script is not proven yet.
+report (setup -56.6 ps, hold -28.9 ps), resized 15 cells, inserted 19
+buffers for slew and 280 hold buffers, and routed 583 nets again on four
+threads (about 70 minutes, the first pass ending with 1,850 markers and the
+eighth with the same 46 as before). The final report of the ECO variant,
+with its own extraction::
+
+    final slow: setup -118.3, hold 38.8
+    final fast: setup 277.8, hold 11.3
+    tns max -220.66
+
+Hold is met, and the worst clk-to-clk setup path, still u_corr0's
+``res_valid`` into the result collector, went from -56.6 to -37.1 ps. But
+six of the new hold buffers sit on the ring request's path into
+``u_acq_regs.resp_rdata[1]``, a crossing bounded at 1 ns by
+``set_max_delay``, which went from -4.1 to -118.3 ps: the register's cone
+is shared with core-domain paths whose hold the repair fixed on the shared
+part. The next round must fix hold nearer the core-domain launch points (or
+with the crossing's setup as a limit), so the ECO variant has not been
+signed off.
