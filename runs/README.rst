@@ -74,7 +74,7 @@ t14   abe1e16     detailed rt.   --         --         --         --        --  
 t15   105c3ea     clock tree     +0.3       0          +19.8      --        --     --
 t15   105c3ea     global route   +5.5       0          +20.2      0%        --     --
 t15   105c3ea     final          -56.6      -0.64      -28.9      0%        46     --
-t15   1ed7075     ECO, final     -118.3     -0.22      +11.3      --        46     --
+t15   a18fee8     ECO, final     -118.3     -0.22      +11.3      --        46     --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
