@@ -223,3 +223,4 @@ signoff-acq_corr: abstract-acq_corr
 signoff-braille_acq: abstract-acq_corr
 	$(MAKE) --no-print-directory final-braille_acq
 	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views)
+-include tools/release.mk
