@@ -356,8 +356,11 @@ Segments
   boundary t when k <= 4 and t + 1 otherwise. Boundaries at 10,230 or later
   are dropped. With skip 0 the partition accumulates from beat 0, and with
   skip 1 from the first boundary. It dumps at each of the next boundaries,
-  four dumps in all, and a dump for which no boundary is left falls at beat
-  10,230. Each dump ends one kept segment (0 to 3) and starts the next.
+  four dumps in all. Each dump ends one kept segment (0 to 3) and starts the
+  next. When no boundary is left for the fourth dump, it falls at beat
+  10,230. The first three dumps always find a boundary, because the
+  boundary that they need last lies at beat 8,951 at the latest, for every
+  phase and every value of the ``dopp`` field.
 
 Sums
   The sum of cell (b, d) over kept segment j is the sum of w(n) x r(n + d)

@@ -171,7 +171,6 @@ module acq_corr
     logic dump;
     logic [1:0] dump_segment;
     logic [15:0] dump_offset;
-    logic [2:0] finish_segment;
 
     segment_control u_segments (
         .clk            (clk),
@@ -185,8 +184,7 @@ module acq_corr
         .dump           (dump),
         .dump_segment   (dump_segment),
         .dump_offset    (dump_offset),
-        .finish         (finish),
-        .finish_segment (finish_segment)
+        .finish         (finish)
     );
 
     // Two Doppler bins
@@ -254,8 +252,6 @@ module acq_corr
         .dump           (dump),
         .dump_segment   (dump_segment),
         .dump_offset    (dump_offset),
-        .finish         (finish),
-        .finish_segment (finish_segment),
         .job_sram       (run_sram),
         .job_tag        (run_tag),
         .chain          (chain[0]),

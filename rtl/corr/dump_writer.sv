@@ -1,7 +1,7 @@
 // Writes the shadow words of both banks into the job's sum SRAM after each
-// dump, one word a cycle from the end of the shadow chain, and fills the
-// segments that got no dump with zeros once the snapshot ends. The last
-// word of segment 3 hands the job to the peak search.
+// dump, one word a cycle from the end of the shadow chain. Every job gets
+// exactly four dumps, so the last word of segment 3 hands the job to the
+// peak search.
 module dump_writer
     import acq_pkg::*;
 (
@@ -10,8 +10,6 @@ module dump_writer
     input  logic        dump,
     input  logic [1:0]  dump_segment,
     input  logic [15:0] dump_offset,
-    input  logic        finish,
-    input  logic [2:0]  finish_segment,
     input  logic        job_sram,
     input  logic [6:0]  job_tag,
     input  logic [31:0] chain,
@@ -26,25 +24,21 @@ module dump_writer
 );
 
     logic busy;
-    logic zero;
     logic bin;
     logic [4:0] delay;
     logic [1:0] segment;
     logic [15:0] offset;
     logic sram;
     logic [6:0] tag;
-    logic fill;
-    logic [1:0] fill_segment;
     logic final_word;
 
     assign final_word = bin && delay == 5'(DELAYS - 1);
-    assign shift = busy & ~zero;
+    assign shift = busy;
 
     // Bursts
     always_ff @(posedge clk) begin
         if (rst) begin
             busy <= 1'b0;
-            fill <= 1'b0;
             write <= 1'b0;
             done <= 1'b0;
         end else begin
@@ -52,7 +46,6 @@ module dump_writer
             done <= busy && final_word && segment == 2'd3;
             if (dump) begin
                 busy <= 1'b1;
-                zero <= 1'b0;
                 segment <= dump_segment;
                 offset <= dump_offset;
                 bin <= 1'b0;
@@ -65,24 +58,12 @@ module dump_writer
                 end else begin
                     delay <= delay + 1'b1;
                 end
-            end else if (fill) begin
-                busy <= 1'b1;
-                zero <= 1'b1;
-                segment <= fill_segment;
-                bin <= 1'b0;
-                delay <= '0;
-                fill_segment <= fill_segment + 1'b1;
-                fill <= fill_segment != 2'd3;
-            end
-            if (finish) begin
-                fill <= ~finish_segment[2];
-                fill_segment <= finish_segment[1:0];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (dump || finish) begin
+        if (dump) begin
             sram <= job_sram;
             tag <= job_tag;
         end
@@ -92,10 +73,7 @@ module dump_writer
     always_ff @(posedge clk) begin
         write_sram <= sram;
         write_address <= {bin, delay, segment};
-        if (zero)
-            write_data <= '0;
-        else
-            write_data <= {chain[31:16] - offset, chain[15:0] - offset};
+        write_data <= {chain[31:16] - offset, chain[15:0] - offset};
         done_sram <= sram;
         done_tag <= tag;
     end

@@ -1,6 +1,5 @@
 // Segment sequencing of the running job: which beats the correlators keep,
-// when they dump, and how many of the four segments are left to fill with
-// zeros at the end of the snapshot. It decides on a beat two cycles before
+// when they dump, and when the snapshot ends. It decides on a beat two cycles before
 // the last beat of the old segment reaches the accumulators, since restart
 // and load spread over the whole partition and each correlator registers
 // its own copy. The dump writer hears of a dump in the cycle the shadow
@@ -19,8 +18,7 @@ module segment_control
     output logic        dump,
     output logic [1:0]  dump_segment,
     output logic [15:0] dump_offset,
-    output logic        finish,
-    output logic [2:0]  finish_segment
+    output logic        finish
 );
 
     // Offset the correlators add per beat, after the shift by two
@@ -96,7 +94,6 @@ module segment_control
                         dump_offset <= offset;
                     end
                     closing <= 1'b1;
-                    finish_segment <= segment + 3'(active);
                 end else begin
                     restart <= opening;
                     offset <= opening ? BEAT_OFFSET : offset + BEAT_OFFSET;
