@@ -21,9 +21,12 @@
     "rtl/top/candidate_queue.sv",
     "rtl/top/candidate_scaler.sv",
     "rtl/top/code_jump.sv",
+    "rtl/top/job_slice.sv",
     "rtl/top/pass_control.sv",
     "rtl/top/replay_reader.sv",
+    "rtl/top/reset_stage.sv",
     "rtl/top/result_collector.sv",
+    "rtl/top/result_slice.sv",
     "rtl/top/ring_node.sv",
     "rtl/top/serial_multiply.sv",
     "rtl/top/snapshot_writer.sv",

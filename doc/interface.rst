@@ -27,8 +27,12 @@ port                    direction  function
 ======================  =========  ==========================================
 
 Each reset is released inside the block through a two-flop synchronizer of
-its own clock, so the logic leaves reset two or three cycles of its clock
-after the pin rises. Every register then uses synchronous reset.
+its own clock, and every register then uses synchronous reset. The ring
+node takes its reset straight from the synchronizer, so it leaves reset two
+or three ``ring_clk`` cycles after ``ring_rst_n`` rises. The core reset
+passes through one more register next to each unit, so the core logic
+leaves reset three or four ``clk`` cycles after ``rst_n`` rises, and enters
+it on the second ``clk`` edge after ``rst_n`` falls.
 
 A core reset (``rst_n`` low) clears the candidate queue, the scaler, every
 job in the partitions, the result FIFO, the snapshot valid flag, the sample
@@ -40,8 +44,8 @@ in the core may or may not have taken place, and no response is sent.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``smp_ready``, ``cand_ready``, ``res_valid`` and ``ring_out_valid`` are low
-during the reset of their domain and for the two synchronizer cycles after
-it. ``ring_in_valid`` is ignored during a ring reset.
+from the time the logic of their domain enters reset until it leaves it, as
+given above. ``ring_in_valid`` is ignored during a ring reset.
 
 Sample port
 -----------

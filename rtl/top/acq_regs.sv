@@ -1,12 +1,14 @@
-// Core half of the ring handshake and the register map. An access is done
-// in the cycle its synchronized request is seen, and ack then stays high
-// until the request falls. After a core or ring reset nothing is done until
-// the request line has been seen low, and link_up tells the ring node that
-// this side has seen it so.
+// Core half of the ring handshake and the register map. When the synchronized
+// request is seen, the request word is captured into core registers, and the
+// access is done from them in the next cycle; ack then stays high until the
+// request falls. After a core or ring reset nothing is done until the request
+// line has been seen low, and link_up tells the ring node that this side has
+// seen it so.
 module acq_regs (
     input  logic        clk,
     input  logic        rst,
     input  logic        ring_rst,
+    input  logic        scan_en,
     input  logic        req,
     input  logic        req_write,
     input  logic [7:0]  req_addr,
@@ -42,7 +44,12 @@ module acq_regs (
 
     logic        req_low;
     logic        ready;
+    logic        capture;
+    logic        capture_clk;
     logic        access;
+    logic        write;
+    logic [7:0]  address;
+    logic        arm_bit;
     logic        arm_request;
     logic        arm_allowed;
     logic        arm_refused;
@@ -60,28 +67,52 @@ module acq_regs (
         .q    (req_low)
     );
 
-    assign access = !req_low && ready && !ring_rst;
+    assign capture = !req_low && ready && !ring_rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             ack <= 1'b0;
             ready <= 1'b0;
+            access <= 1'b0;
             link_up <= 1'b0;
         end else if (ring_rst) begin
             ack <= 1'b0;
             ready <= 1'b0;
-        end else if (req_low) begin
-            ack <= 1'b0;
-            ready <= 1'b1;
-            link_up <= 1'b1;
-        end else if (ready) begin
-            ack <= 1'b1;
-            ready <= 1'b0;
+            access <= 1'b0;
+        end else begin
+            access <= capture;
+            if (req_low) begin
+                ack <= 1'b0;
+                ready <= 1'b1;
+                link_up <= 1'b1;
+            end else if (ready) begin
+                ready <= 1'b0;
+            end else if (access) begin
+                ack <= 1'b1;
+            end
         end
     end
 
+    // Request capture
+    // The ring's request word goes straight into these registers, and only
+    // their clock is gated, so that the crossing meets no gate that a core
+    // path also uses. Hold buffers on a shared gate would eat into the
+    // crossing's 1 ns bound.
+    clock_gate u_capture_gate (
+        .clk          (clk),
+        .enable       (capture),
+        .test_enable  (scan_en),
+        .gated_clk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        write <= req_write;
+        address <= req_addr;
+        arm_bit <= req_wdata[0];
+    end
+
     // Arm rule
-    assign arm_request = access && req_write && req_addr == ADDR_CMD && req_wdata[0];
+    assign arm_request = access && write && address == ADDR_CMD && arm_bit;
     assign arm_allowed = !capturing && (!snap_valid || pending == '0);
     assign arm = arm_request && arm_allowed;
 
@@ -96,7 +127,7 @@ module acq_regs (
     always_comb begin
         known = 1'b1;
         read_value = '0;
-        case (req_addr)
+        case (address)
             ADDR_ID:      read_value = CHIP_ID;
             ADDR_CMD:     read_value = '0;
             ADDR_STATUS:  read_value = {10'd0, fifo_empty, queue_empty, pass_running, arm_refused, capturing, snap_valid};
@@ -111,7 +142,7 @@ module acq_regs (
     always_ff @(posedge clk) begin
         if (access) begin
             resp_status <= known ? STATUS_DONE : STATUS_NO_REGISTER;
-            resp_rdata <= (known && !req_write) ? read_value : 16'd0;
+            resp_rdata <= (known && !write) ? read_value : 16'd0;
         end
     end
 

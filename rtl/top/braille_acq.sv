@@ -38,6 +38,17 @@ module braille_acq
     logic                          core_rst_ring;
     logic                          ring_rst_core;
     logic [PARTITIONS-1:0]         corr_rst;
+    logic                          snapshot_rst;
+    logic                          replay_rst;
+    logic                          queue_rst;
+    logic                          scaler_rst;
+    logic                          pass_rst;
+    logic                          collector_rst;
+    logic                          regs_rst;
+    logic                          mbist_rst;
+    logic                          snap_bist_rst;
+    logic                          queue_bist_rst;
+    logic                          fifo_bist_rst;
 
     // Snapshot
     logic                          arm;
@@ -75,6 +86,9 @@ module braille_acq
     logic [JOB_W-1:0]              job_data;
     logic [PARTITIONS-1:0]         job_valid;
     logic [PARTITIONS-1:0]         job_ready;
+    logic [PARTITIONS-1:0]         corr_job_valid;
+    logic [PARTITIONS-1:0][JOB_W-1:0] corr_job_data;
+    logic [PARTITIONS-1:0]         corr_job_ready;
     logic                          slot_free;
     logic [7:0]                    pending;
 
@@ -82,6 +96,9 @@ module braille_acq
     logic [PARTITIONS-1:0]         corr_res_valid;
     logic [PARTITIONS-1:0][63:0]   corr_res_data;
     logic [PARTITIONS-1:0]         corr_res_ready;
+    logic [PARTITIONS-1:0]         slice_res_valid;
+    logic [PARTITIONS-1:0][63:0]   slice_res_data;
+    logic [PARTITIONS-1:0]         slice_res_ready;
     logic                          result_taken;
     logic [7:0]                    results;
     logic                          fifo_ce;
@@ -151,8 +168,78 @@ module braille_acq
         .rst    (ring_rst_core)
     );
 
-    // One reset register per partition, kept through synthesis, which
-    // would otherwise merge the four into one
+    // Core reset distribution
+    // The synchronizer drives one register per unit and per partition, each
+    // placed with the logic it resets, so that no reset net spans the die
+    // within a cycle. The core leaves reset a cycle later for it.
+    reset_stage u_snapshot_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (snapshot_rst)
+    );
+
+    reset_stage u_replay_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (replay_rst)
+    );
+
+    reset_stage u_queue_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (queue_rst)
+    );
+
+    reset_stage u_scaler_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (scaler_rst)
+    );
+
+    reset_stage u_pass_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (pass_rst)
+    );
+
+    reset_stage u_collector_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (collector_rst)
+    );
+
+    reset_stage u_regs_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (regs_rst)
+    );
+
+    reset_stage u_mbist_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (mbist_rst)
+    );
+
+    reset_stage u_snap_bist_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (snap_bist_rst)
+    );
+
+    reset_stage u_queue_bist_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (queue_bist_rst)
+    );
+
+    reset_stage u_fifo_bist_reset (
+        .clk     (clk),
+        .rst_in  (rst),
+        .rst     (fifo_bist_rst)
+    );
+
+    // One register per partition's reset port, kept through synthesis,
+    // which would otherwise merge the four into one
     for (genvar p = 0; p < PARTITIONS; p++) begin : g_corr_rst
         (* keep *)
         always_ff @(posedge clk) begin
@@ -163,7 +250,7 @@ module braille_acq
     // Capture
     snapshot_writer u_snapshot_writer (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (snapshot_rst),
         .scan_en     (scan_en),
         .smp_valid   (smp_valid),
         .smp_data    (smp_data),
@@ -253,7 +340,7 @@ module braille_acq
     // Replay
     replay_reader u_replay_reader (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (replay_rst),
         .scan_en     (scan_en),
         .start       (pass_start),
         .running     (pass_running),
@@ -268,7 +355,7 @@ module braille_acq
     // Candidates
     candidate_queue u_candidate_queue (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (queue_rst),
         .cand_valid  (cand_valid),
         .cand_data   (cand_data),
         .cand_ready  (cand_ready),
@@ -302,7 +389,7 @@ module braille_acq
 
     candidate_scaler u_candidate_scaler (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (scaler_rst),
         .enable      (scaler_enable),
         .pull        (queue_pull),
         .cand_valid  (queue_out_valid),
@@ -315,7 +402,7 @@ module braille_acq
 
     pass_control u_pass_control (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (pass_rst),
         .snap_valid    (snap_valid),
         .cand_arrived  (cand_arrived),
         .queue_holding (queue_holding),
@@ -331,6 +418,30 @@ module braille_acq
         .pending       (pending)
     );
 
+    // Job slices
+    // Each partition takes its jobs from a register next to it, so that the
+    // job bus and the ready lines cross the die between flops.
+    for (genvar p = 0; p < PARTITIONS; p++) begin : g_job_slice
+        logic slice_rst;
+
+        reset_stage u_reset (
+            .clk     (clk),
+            .rst_in  (rst),
+            .rst     (slice_rst)
+        );
+
+        job_slice u_slice (
+            .clk        (clk),
+            .rst        (slice_rst),
+            .in_valid   (job_valid[p]),
+            .in_data    (job_data),
+            .in_ready   (job_ready[p]),
+            .out_valid  (corr_job_valid[p]),
+            .out_data   (corr_job_data[p]),
+            .out_ready  (corr_job_ready[p])
+        );
+    end
+
     // Partitions
     acq_corr u_corr0 (
         .clk         (clk),
@@ -338,9 +449,9 @@ module braille_acq
         .rep_valid   (rep_valid),
         .rep_start   (rep_start),
         .rep_data    (rep_data),
-        .job_valid   (job_valid[0]),
-        .job_data    (job_data),
-        .job_ready   (job_ready[0]),
+        .job_valid   (corr_job_valid[0]),
+        .job_data    (corr_job_data[0]),
+        .job_ready   (corr_job_ready[0]),
         .res_valid   (corr_res_valid[0]),
         .res_data    (corr_res_data[0]),
         .res_ready   (corr_res_ready[0]),
@@ -359,9 +470,9 @@ module braille_acq
         .rep_valid   (rep_valid),
         .rep_start   (rep_start),
         .rep_data    (rep_data),
-        .job_valid   (job_valid[1]),
-        .job_data    (job_data),
-        .job_ready   (job_ready[1]),
+        .job_valid   (corr_job_valid[1]),
+        .job_data    (corr_job_data[1]),
+        .job_ready   (corr_job_ready[1]),
         .res_valid   (corr_res_valid[1]),
         .res_data    (corr_res_data[1]),
         .res_ready   (corr_res_ready[1]),
@@ -380,9 +491,9 @@ module braille_acq
         .rep_valid   (rep_valid),
         .rep_start   (rep_start),
         .rep_data    (rep_data),
-        .job_valid   (job_valid[2]),
-        .job_data    (job_data),
-        .job_ready   (job_ready[2]),
+        .job_valid   (corr_job_valid[2]),
+        .job_data    (corr_job_data[2]),
+        .job_ready   (corr_job_ready[2]),
         .res_valid   (corr_res_valid[2]),
         .res_data    (corr_res_data[2]),
         .res_ready   (corr_res_ready[2]),
@@ -401,9 +512,9 @@ module braille_acq
         .rep_valid   (rep_valid),
         .rep_start   (rep_start),
         .rep_data    (rep_data),
-        .job_valid   (job_valid[3]),
-        .job_data    (job_data),
-        .job_ready   (job_ready[3]),
+        .job_valid   (corr_job_valid[3]),
+        .job_data    (corr_job_data[3]),
+        .job_ready   (corr_job_ready[3]),
         .res_valid   (corr_res_valid[3]),
         .res_data    (corr_res_data[3]),
         .res_ready   (corr_res_ready[3]),
@@ -419,13 +530,39 @@ module braille_acq
     // The top's own chains are stitched in the layout
     assign scan_out[SCAN_CHAINS-1:PARTITIONS*CORR_CHAINS] = '0;
 
+    // Result slices
+    // A two-entry slice next to each partition, so that valid, ready and
+    // data all cross the die between flops.
+    for (genvar p = 0; p < PARTITIONS; p++) begin : g_result_slice
+        logic slice_rst;
+
+        reset_stage u_reset (
+            .clk     (clk),
+            .rst_in  (rst),
+            .rst     (slice_rst)
+        );
+
+        result_slice #(
+            .WIDTH  (64)
+        ) u_slice (
+            .clk        (clk),
+            .rst        (slice_rst),
+            .in_valid   (corr_res_valid[p]),
+            .in_data    (corr_res_data[p]),
+            .in_ready   (corr_res_ready[p]),
+            .out_valid  (slice_res_valid[p]),
+            .out_data   (slice_res_data[p]),
+            .out_ready  (slice_res_ready[p])
+        );
+    end
+
     // Results
     result_collector u_result_collector (
         .clk           (clk),
-        .rst           (rst),
-        .corr_valid    (corr_res_valid),
-        .corr_data     (corr_res_data),
-        .corr_ready    (corr_res_ready),
+        .rst           (collector_rst),
+        .corr_valid    (slice_res_valid),
+        .corr_data     (slice_res_data),
+        .corr_ready    (slice_res_ready),
         .res_valid     (res_valid),
         .res_data      (res_data),
         .res_ready     (res_ready),
@@ -473,8 +610,9 @@ module braille_acq
 
     acq_regs u_acq_regs (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (regs_rst),
         .ring_rst      (ring_rst_core),
+        .scan_en       (scan_en),
         .req           (req),
         .req_write     (req_write),
         .req_addr      (req_addr),
@@ -497,7 +635,7 @@ module braille_acq
     // Memory BIST
     sync_2ff u_mbist_sync (
         .clk  (clk),
-        .rst  (rst),
+        .rst  (mbist_rst),
         .d    (mbist_en),
         .q    (mbist_run)
     );
@@ -508,7 +646,7 @@ module braille_acq
         .MACROS  (SNAP_MACROS)
     ) u_snap_bist (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (snap_bist_rst),
         .start       (mbist_run),
         .bist_sel    (snap_bist_sel),
         .bist_ce     (snap_bist_ce),
@@ -528,7 +666,7 @@ module braille_acq
         .MACROS  (1)
     ) u_queue_bist (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (queue_bist_rst),
         .start       (mbist_run),
         .bist_sel    (queue_bist_sel),
         .bist_ce     (queue_bist_ce),
@@ -546,7 +684,7 @@ module braille_acq
         .MACROS  (1)
     ) u_fifo_bist (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (fifo_bist_rst),
         .start       (mbist_run),
         .bist_sel    (fifo_bist_sel),
         .bist_ce     (fifo_bist_ce),
@@ -559,7 +697,7 @@ module braille_acq
     );
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (mbist_rst) begin
             mbist_done <= 1'b0;
             mbist_fail <= 1'b0;
         end else begin
