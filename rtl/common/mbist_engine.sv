@@ -100,9 +100,18 @@ module mbist_engine #(
         end
     end
 
+    // The request and compare flops get a reset, although the sequencer
+    // already drives zeros through them during reset. Synthesis merges the
+    // copies of address bit 0 and the repeated data bits, and the RTL proof
+    // can match merged flops only if they start from the same state.
     always_ff @(posedge clk) begin
-        bist_addr <= address;
-        bist_wdata <= board ? CHECKER ^ {DATA_W{address[0]}} : {DATA_W{level}};
+        if (rst) begin
+            bist_addr <= '0;
+            bist_wdata <= '0;
+        end else begin
+            bist_addr <= address;
+            bist_wdata <= board ? CHECKER ^ {DATA_W{address[0]}} : {DATA_W{level}};
+        end
     end
 
     // Expected word, carried along with the read. The late macro output
@@ -126,9 +135,15 @@ module mbist_engine #(
     end
 
     always_ff @(posedge clk) begin
-        check_level <= {check_level[0], level};
-        check_board <= {check_board[0], board};
-        check_odd <= {check_odd[0], address[0]};
+        if (rst) begin
+            check_level <= '0;
+            check_board <= '0;
+            check_odd <= '0;
+        end else begin
+            check_level <= {check_level[0], level};
+            check_board <= {check_board[0], board};
+            check_odd <= {check_odd[0], address[0]};
+        end
     end
 
     assign expected = check_board[1] ? CHECKER ^ {DATA_W{check_odd[1]}} : {DATA_W{check_level[1]}};

@@ -135,7 +135,7 @@ module acq_corr
     end
 
     // Samples wait for the code generator
-    logic [31:0] sample_pipe [SAMPLE_LAG];
+    logic [SAMPLE_LAG-1:0][31:0] sample_pipe;
 
     always_ff @(posedge clk) begin
         sample_pipe[0] <= rep_data_q;

@@ -80,6 +80,10 @@ module code_generator
 
     assign delta_wide = {{3{delta[11]}}, delta};
 
+    // The multiples share their low and sign bits. Those flops are kept
+    // apart, since merged copies without a reset have no common start
+    // state in the RTL proof.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (start) begin
             delta_1 <= delta_wide;
@@ -101,7 +105,7 @@ module code_generator
     // Lower fraction loop
     logic [14:0] fraction_low;
     logic signed [16:0] low_sum [1:8];
-    logic signed [1:0] lane_carry [1:8];
+    logic [8:1][1:0] lane_carry;
 
     always_comb begin
         for (int k = 1; k <= 8; k++)
@@ -123,7 +127,7 @@ module code_generator
     // Upper fraction loop and chip offset of each lane
     logic [8:0] fraction_high;
     logic [11:0] high_sum [1:8];
-    logic [2:0] offset [1:7];
+    logic [7:1][2:0] offset;
     logic [2:0] advance;
 
     always_comb begin
@@ -141,6 +145,9 @@ module code_generator
     always_ff @(posedge clk) begin
         for (int k = 1; k <= 7; k++)
             offset[k] <= high_sum[k][11:9];
+    end
+
+    always_ff @(posedge clk) begin
         advance <= high_sum[8][11:9];
     end
 

@@ -88,8 +88,8 @@ module peak_search
     // Read data, registered before any arithmetic
     logic [1:0] word_on;
     logic [1:0] word_last;
-    logic [1:0] word_segment [2];
-    cell_t word_cell [2];
+    logic [1:0][1:0] word_segment;
+    cell_t [1:0] word_cell;
     logic [31:0] word;
 
     always_ff @(posedge clk) begin
@@ -249,8 +249,8 @@ module peak_search
     // Stage tags from the pair stage to the magnitudes
     localparam int LAG = 5;
     logic [LAG-1:0] lane_on;
-    logic [1:0] lane_pair [LAG];
-    cell_t lane_cell [LAG];
+    logic [LAG-1:0][1:0] lane_pair;
+    cell_t [LAG-1:0] lane_cell;
     logic [LAG-1:0] lane_last;
 
     always_ff @(posedge clk) begin
@@ -271,19 +271,23 @@ module peak_search
         end
     end
 
-    // Better of the pair; A + X holds the lower pattern
+    // Better of the pair; A + X holds the lower pattern. The top bit of
+    // the pattern is the pair's, a stage later, so it is taken from there.
     logic [17:0] pick_magnitude;
+    logic [1:0] pick_low;
     logic [2:0] pick_pattern;
 
     always_ff @(posedge clk) begin
         if (magnitude_minus > magnitude_plus) begin
             pick_magnitude <= magnitude_minus;
-            pick_pattern <= {lane_pair[3][1], 1'b1, ~lane_pair[3][0]};
+            pick_low <= {1'b1, ~lane_pair[3][0]};
         end else begin
             pick_magnitude <= magnitude_plus;
-            pick_pattern <= {lane_pair[3][1], 1'b0, lane_pair[3][0]};
+            pick_low <= {1'b0, lane_pair[3][0]};
         end
     end
+
+    assign pick_pattern = {lane_pair[4][1], pick_low};
 
     // Best pattern of the cell, lowest pattern on a tie
     logic [17:0] best_magnitude;
@@ -309,11 +313,14 @@ module peak_search
             cell_on <= lane_on[4] && lane_pair[4] == 2'd3;
     end
 
+    // The cell's result is the running best after its last pair, so both
+    // names share one register.
+    assign cell_magnitude = best_magnitude;
+    assign cell_pattern = best_pattern;
+
     always_ff @(posedge clk) begin
         best_magnitude <= chosen_magnitude;
         best_pattern <= chosen_pattern;
-        cell_magnitude <= chosen_magnitude;
-        cell_pattern <= chosen_pattern;
         scored <= lane_cell[4];
         cell_last <= lane_last[4] && lane_pair[4] == 2'd3;
     end
