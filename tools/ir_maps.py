@@ -67,9 +67,16 @@ def read_supply(run, rail):
         raise MapError(f"{path}: {error.strerror}")
     supply = re.search(r"Supply voltage\s*:\s*(\S+) V", text)
     worst = re.search(r"Worstcase IR drop\s*:\s*(\S+) V", text)
-    if not supply or not worst:
+    try:
+        return float(supply.group(1)), float(worst.group(1)), last_digit(worst.group(1))
+    except (AttributeError, ValueError):
         raise MapError(f"{path}: no IR report")
-    return float(supply.group(1)), worst.group(1)
+
+
+def last_digit(number):
+    mantissa, _, exponent = number.lower().partition("e")
+    decimals = len(mantissa.split(".")[1]) if "." in mantissa else 0
+    return 10.0 ** (int(exponent or 0) - decimals)
 
 
 def read_voltages(path, rail):
@@ -144,17 +151,15 @@ def quote(text):
 
 def draw_map(level, rail, run, report_facts, layout, out, work):
     power_mw, (workload, mode, corner) = report_facts
-    supply, _ = read_supply(run, "VDD")
-    _, logged = read_supply(run, rail)
+    supply, _, _ = read_supply(run, "VDD")
+    _, logged, unit = read_supply(run, rail)
     csv_path = os.path.join(run, "ir", f"{rail}.voltage.csv")
     names, x, y, volts = read_voltages(csv_path, rail)
     drop = (supply - volts if rail == "VDD" else volts) * 1000.0
 
-    # The CSV and the solver's log must agree on the worst drop
-    digits = logged.split("e")
-    unit = 10.0 ** (int(digits[1]) - (len(digits[0].split(".")[1]) if "." in digits[0] else 0)) if len(digits) == 2 else 1e-6
-    if abs(drop.max() / 1000.0 - float(logged)) > unit:
-        raise MapError(f"{csv_path}: worst drop {drop.max():.3f} mV, the log says {float(logged) * 1000:.3f} mV")
+    # The CSV and the solver's log must agree on the worst drop, to the log's last digit
+    if abs(drop.max() / 1000.0 - logged) > unit:
+        raise MapError(f"{csv_path}: worst drop {drop.max():.3f} mV, the log says {logged * 1000:.3f} mV")
 
     # Bin the pins, keeping the largest drop in each bin
     bin_um, zoom = GRID.get(level, DEFAULT_GRID)
@@ -166,7 +171,7 @@ def draw_map(level, rail, run, report_facts, layout, out, work):
     grid = np.full((rows, columns), -1.0)
     np.maximum.at(grid, (row, column), drop)
 
-    # Wide cells leave one-bin holes between their pins; fill them from the neighbours
+    # Wide cells leave one-bin holes between their pins, which the neighbours fill
     for _ in range(2):
         padded = np.pad(grid, 1, constant_values=-1.0)
         around = np.max([padded[1 + dy:rows + 1 + dy, 1 + dx:columns + 1 + dx]
