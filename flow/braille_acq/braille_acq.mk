@@ -22,9 +22,10 @@ braille_acq_pins_files :=
 braille_acq_global_files := flow/braille_acq/scan_stitch.tcl
 braille_acq_resize_files := flow/braille_acq/repair_setup.tcl
 braille_acq_detail_files := flow/braille_acq/supplies.tcl
-braille_acq_cts_files := flow/common/clock_rc.tcl flow/braille_acq/tree_srams_off.tcl flow/common/tree_repair.tcl flow/braille_acq/tree_post.tcl \
+braille_acq_cts_files := flow/common/clock_rc.tcl flow/braille_acq/tree_trunk.tcl flow/braille_acq/tree_srams_off.tcl flow/common/tree_repair.tcl \
+	flow/braille_acq/tree_balance.tcl flow/braille_acq/tree_post.tcl \
 	$(braille_acq_constraints)
-braille_acq_grt_files := flow/common/clock_rc.tcl flow/braille_acq/route_setup.tcl
+braille_acq_grt_files := flow/common/clock_rc.tcl flow/braille_acq/route_setup.tcl flow/braille_acq/tree_balance.tcl flow/braille_acq/route_balance.tcl
 braille_acq_route_files :=
 braille_acq_fill_files :=
 # The routed partition's layout goes into the top's GDS; on preliminary views
@@ -42,7 +43,7 @@ $(braille_acq_prelim_views)/acq_corr_slow.lib:
 
 # The top's LEF of the partition, from the database that its views come from
 braille_acq_lef_source = $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),$(braille_acq_corr_base)/6_final.odb,$(braille_acq_corr_results)/$(braille_acq_corr_stem).odb)
-$(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/partition_lef.tcl
+$(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/partition_lef.tcl flow/braille_acq/pin_wires.py
 	mkdir -p $(@D)
 	LEF_ODB=$(braille_acq_lef_source) LEF_OUT=$@ openroad -no_init -exit flow/braille_acq/partition_lef.tcl
 
