@@ -21,10 +21,6 @@ module carrier_nco (
 
     assign step_wide = {{3{step[16]}}, step};
 
-    // The multiples share their low and sign bits. Those flops are kept
-    // apart, since merged copies without a reset have no common start
-    // state in the RTL proof.
-    (* keep *)
     always_ff @(posedge clk) begin
         if (load) begin
             step_1 <= step_wide;
@@ -72,13 +68,8 @@ module carrier_nco (
     logic [11:0] phase_high;
     logic [11:0] high_sum [1:7];
 
-    // Kept in each bin for the same reason
-    (* keep *)
     always_ff @(posedge clk) begin
         sync_held <= sync;
-    end
-
-    always_ff @(posedge clk) begin
         if (sync_held)
             phase_high <= '0;
         else if (run)

@@ -80,10 +80,6 @@ module code_generator
 
     assign delta_wide = {{3{delta[11]}}, delta};
 
-    // The multiples share their low and sign bits. Those flops are kept
-    // apart, since merged copies without a reset have no common start
-    // state in the RTL proof.
-    (* keep *)
     always_ff @(posedge clk) begin
         if (start) begin
             delta_1 <= delta_wide;

@@ -26,25 +26,17 @@ module correlator_bank
     logic load_held;
     logic [DELAYS+6:0] code;
     logic [DELAYS-1:0] late_code;
-    logic [1:0] late_tail;
     logic [31:0] chain [DELAYS+1];
 
-    // The cells load their shadow words a cycle after load. The flop is
-    // kept in each bank, since the two banks' copies would otherwise merge
-    // and lose their partners in the RTL proof.
-    (* keep *)
+    // The cells load their shadow words a cycle after load
     always_ff @(posedge clk) begin
         load_held <= load;
     end
 
-    // Bits 2 and up of the late replica are the code copy's bits 0 and up,
-    // so only the two lowest get their own flops.
     always_ff @(posedge bank_clk) begin
         code <= replica;
-        late_tail <= replica_late[1:0];
+        late_code <= replica_late;
     end
-
-    assign late_code = {code[DELAYS-3:0], late_tail};
 
     clock_gate u_bank_gate (
         .clk         (clk),

@@ -271,23 +271,19 @@ module peak_search
         end
     end
 
-    // Better of the pair; A + X holds the lower pattern. The top bit of
-    // the pattern is the pair's, a stage later, so it is taken from there.
+    // Better of the pair; A + X holds the lower pattern
     logic [17:0] pick_magnitude;
-    logic [1:0] pick_low;
     logic [2:0] pick_pattern;
 
     always_ff @(posedge clk) begin
         if (magnitude_minus > magnitude_plus) begin
             pick_magnitude <= magnitude_minus;
-            pick_low <= {1'b1, ~lane_pair[3][0]};
+            pick_pattern <= {lane_pair[3][1], 1'b1, ~lane_pair[3][0]};
         end else begin
             pick_magnitude <= magnitude_plus;
-            pick_low <= {1'b0, lane_pair[3][0]};
+            pick_pattern <= {lane_pair[3][1], 1'b0, lane_pair[3][0]};
         end
     end
-
-    assign pick_pattern = {lane_pair[4][1], pick_low};
 
     // Best pattern of the cell, lowest pattern on a tie
     logic [17:0] best_magnitude;
@@ -313,14 +309,11 @@ module peak_search
             cell_on <= lane_on[4] && lane_pair[4] == 2'd3;
     end
 
-    // The cell's result is the running best after its last pair, so both
-    // names share one register.
-    assign cell_magnitude = best_magnitude;
-    assign cell_pattern = best_pattern;
-
     always_ff @(posedge clk) begin
         best_magnitude <= chosen_magnitude;
         best_pattern <= chosen_pattern;
+        cell_magnitude <= chosen_magnitude;
+        cell_pattern <= chosen_pattern;
         scored <= lane_cell[4];
         cell_last <= lane_last[4] && lane_pair[4] == 2'd3;
     end
