@@ -42,6 +42,10 @@ export FOOTPRINT_TCL = $(BRAILLE_ACQ_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BRAILLE_ACQ_FLOW)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# The top's own taps are of the partition's primary Vt. The wells check of the top's
+# layout takes only the tap masters that the top places, and with RVT taps it found the
+# partitions' 1,512 n-wells untied (t15), though each reaches an LVT tap.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export PDN_TCL = $(BRAILLE_ACQ_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BRAILLE_ACQ_FLOW)/bumps.tcl
 export MIN_ROUTING_LAYER = M2
@@ -58,15 +62,21 @@ export POST_DETAIL_PLACE_TCL = $(BRAILLE_ACQ_FLOW)/supplies.tcl
 # to a partition pin and the partition's tree inside follow the corners alike
 export LAYER_PARASITICS_FILE = $(BRAILLE_ACQ_ROOT)/flow/common/clock_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
-# Balanced levels give the gated branches as many buffers as the free ones
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
-export PRE_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_srams_off.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_trunk.tcl
+export TREE_SRAMS_OFF_TCL = $(BRAILLE_ACQ_FLOW)/tree_srams_off.tcl
 export POST_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_post.tcl
 export TREE_REPAIR_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/tree_repair.tcl
-export TREE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
-export TREE_SPLIT_BUFFER = BUFx8_ASAP7_75t_L
-export TREE_LEAF_TOLERANCE = 10
-export TREE_LEAF_ROUNDS = 8
+export TREE_BALANCE_TCL = $(BRAILLE_ACQ_FLOW)/tree_balance.tcl
+# Trunk and H of the largest clock buffer, taps at the partition pins like the tree's
+export TREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TREE_TAP_BUFFER = BUFx12_ASAP7_75t_L
+# Center of the 20 um spine under the partitions
+export TREE_SPINE_DEPTH = 10
+export TREE_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export TREE_BALANCE_TOLERANCE = 10
+export TREE_BALANCE_STEP = 20
+export TREE_BALANCE_ROUNDS = 8
 export TREE_SDC_FILES = $(BRAILLE_ACQ_FLOW)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Paths into a partition are timed by its view here and flat at sign-off,
@@ -75,5 +85,8 @@ export HOLD_SLACK_MARGIN = 20
 
 # Route
 export PRE_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_FLOW)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_FLOW)/route_balance.tcl
+# The clock keeps to M5 to M7, the layers that its estimate and the trunk assume
+export MIN_CLK_ROUTING_LAYER = M5
 export PRE_FINAL_REPORT_TCL = $(BRAILLE_ACQ_FLOW)/upper_layers.tcl
 export POST_FINAL_REPORT_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/final_corners.tcl

@@ -1,5 +1,5 @@
-# ECO on the routed top: slews, setup and hold against the extracted wires, then an
-# incremental route of the nets that changed
+# ECO on the routed top: clock branches, slews, setup and hold against the extracted
+# wires, then an incremental route of the nets that changed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -16,6 +16,12 @@ foreach corner $::env(CORNERS) {
   puts "eco before, $corner: setup [sta::format_time [sta::worst_slack_scene $scene max] 1],\
     hold [sta::format_time [sta::worst_slack_scene $scene min] 1]"
 }
+
+# Clock branches on the extracted wires. The delay cells go beside each root, so their
+# short new nets read as ideal wires until the route and extraction that follow.
+source $::env(TREE_BALANCE_TCL)
+set ::tree_balance_before {}
+set ::tree_balance_after {}
 
 # Nets and their pins before the edits, so that each changed net gets its wires again
 proc ::net_pins {} {
@@ -42,6 +48,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+::balance_branches eco
 
 # Slews first, with the partition's margins, then setup and hold with the flow's hold margin
 repair_design -slew_margin 15 -cap_margin 10
