@@ -214,13 +214,15 @@ include tools/checks.mk
 # final databases. It takes hours, so CI leaves it out.
 .PHONY: signoff signoff-acq_corr signoff-braille_acq
 signoff: signoff-acq_corr signoff-braille_acq
-	$(MAKE) --no-print-directory own-checks CHECKS_STAGE=6_final
-	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final
+	$(MAKE) --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco
+	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=base
+	$(MAKE) --no-print-directory total-drop
 
 signoff-acq_corr: abstract-acq_corr
 	signoff run signoff/acq_corr.toml -j $(NUM_CORES)
 
+# The top is signed off after its ECO on the routed database
 signoff-braille_acq: abstract-acq_corr
-	$(MAKE) --no-print-directory final-braille_acq
-	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views)
+	$(MAKE) --no-print-directory eco-braille_acq
+	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views) -D top=$(braille_acq_eco)
 -include tools/release.mk

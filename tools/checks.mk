@@ -3,6 +3,9 @@
 FLOW_VARIANT ?= base
 CHECKS_STAGE ?= 3_place
 checks_odb = build/flow/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/$(CHECKS_STAGE).odb
+# The top is signed off on its ECO variant: make own-checks TOP_VARIANT=eco
+TOP_VARIANT ?= $(FLOW_VARIANT)
+checks_top_odb = build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)/$(CHECKS_STAGE).odb
 
 .PHONY: own-checks four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-share-braille_acq
 own-checks: four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-share-braille_acq
@@ -24,12 +27,12 @@ vt-share-acq_corr:
 	python3 tools/vt_share.py $(call checks_odb,acq_corr)
 
 vt-share-braille_acq:
-	python3 tools/vt_share.py $(call checks_odb,braille_acq)
+	python3 tools/vt_share.py $(checks_top_odb)
 
 # The top's channels, outline, pin order and sides, and routing layers
 TOP_PIN_ORDER ?= flow/braille_acq/pin_order.txt
 check-top-braille_acq:
-	CHECK_ODB=$(call checks_odb,braille_acq) CHECK_PIN_ORDER=$(TOP_PIN_ORDER) \
+	CHECK_ODB=$(checks_top_odb) CHECK_PIN_ORDER=$(TOP_PIN_ORDER) \
 		openroad -no_init -exit -threads 1 tools/check_top.tcl
 
 # The partition's utilization, on its final database unless CHECKS_STAGE is given
@@ -42,7 +45,7 @@ utilization-acq_corr:
 # partition's variant where the top runs in another
 CORR_VARIANT ?= $(FLOW_VARIANT)
 scan-shift-braille_acq:
-	python3 tools/scan_shift.py $(call checks_odb,braille_acq) \
+	python3 tools/scan_shift.py $(checks_top_odb) \
 		build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)/$(CHECKS_STAGE).odb
 
 # Flat timing of the top with its four routed partitions, every mode at both corners:
@@ -54,7 +57,7 @@ FLAT_JOBS ?= 3
 FLAT_SDC_DIR ?= constraints/braille_acq
 flat_out := build/checks/flat/$(FLAT_STAGE)
 flat_partition := build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)
-flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(FLOW_VARIANT)
+flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)
 flat_logs := $(foreach mode,func shift bist,$(flat_out)/$(mode)_slow.log $(flat_out)/$(mode)_fast.log)
 
 # Kit libraries of a corner as the platform lists them, and the SRAMs' typical views
