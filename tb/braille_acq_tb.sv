@@ -202,14 +202,33 @@ module braille_acq_tb;
     bit res_ready_want = 1'b1;
     bit mbist_seen = 1'b0;
 
-    // Reset windows in edges of each clock; outputs are judged from the first reset on
+    // Reset windows of the interface document, in edges of each clock
+    localparam int CORE_ENTER_EDGES = 2;
+    localparam int CORE_LEAVE_EDGES = 4;
+    localparam int RING_ENTER_EDGES = 1;
+    localparam int RING_LEAVE_EDGES = 3;
+
+    // Outputs are judged once the first reset has acted
     bit core_judged = 1'b0;
     bit ring_judged = 1'b0;
+    bit core_known = 1'b0;
+    bit core_in_reset = 1'b0;
+    bit core_left = 1'b0;
     int mbist_low_edges = 0;
     int rise_edges = 0;
     int fall_edges = 0;
     int ring_rise_edges = 0;
     int ring_fall_edges = 0;
+    real clk_edge_ns = 0.0;
+
+    // Core edges are counted from each change of rst_n, which may be shorter than a cycle
+    always @(negedge rst_n) begin
+        fall_edges = 0;
+        rise_edges = 0;
+    end
+
+    always @(posedge rst_n)
+        rise_edges = 0;
 
     // Port samples taken half a cycle before the edge
     bit smp_fire = 1'b0;
@@ -271,15 +290,18 @@ module braille_acq_tb;
 
     // Sample the core ports, and check the reset rules on them
     always @(negedge clk) begin
-        bit quiet;
         bit running;
-        quiet = core_judged && ((!rst_n && fall_edges >= 2) || (rst_n && rise_edges < 2));
-        running = core_judged && rst_n && rise_edges >= 4;
-        if (quiet && (smp_ready || cand_ready || res_valid))
-            fail($sformatf("port active in core reset: smp_ready %b cand_ready %b res_valid %b",
-                           smp_ready, cand_ready, res_valid));
+        running = core_known && !core_in_reset;
+        if (core_known && core_in_reset && (smp_ready || cand_ready || res_valid))
+            fail($sformatf("port active in core reset, %0d edges after rst_n fell, %0d after it rose: smp_ready %b cand_ready %b res_valid %b",
+                           fall_edges, rise_edges, smp_ready, cand_ready, res_valid));
         if (running && !mbist_seen && !smp_ready)
-            fail("smp_ready low out of reset");
+            fail($sformatf("smp_ready low out of reset, %0d edges after rst_n fell, %0d after it rose",
+                           fall_edges, rise_edges));
+
+        // The queue is empty and no dispatch can read it, so cand_ready rises with smp_ready
+        if (core_left && !cand_ready)
+            fail($sformatf("cand_ready low %0d edges after rst_n rose", rise_edges));
         if (running && mbist_low_edges >= 4 && (mbist_done || mbist_fail))
             fail($sformatf("mbist_done %b mbist_fail %b with mbist_en low", mbist_done, mbist_fail));
         if (res_hold && running && (!res_valid || res_data != res_hold_data))
@@ -297,12 +319,19 @@ module braille_acq_tb;
         forever begin
             @(posedge clk);
             cycle++;
-            if (rst_n) begin
+            clk_edge_ns = $realtime;
+
+            // The core enters reset on the second edge after rst_n falls and leaves it on the fourth after it rises
+            fall_edges++;
+            if (rst_n)
                 rise_edges++;
-                fall_edges = 0;
-            end else begin
-                fall_edges++;
-                rise_edges = 0;
+            core_left = 1'b0;
+            if (core_judged && fall_edges == CORE_ENTER_EDGES) begin
+                core_known = 1'b1;
+                core_in_reset = 1'b1;
+            end else if (core_known && core_in_reset && rst_n && rise_edges == CORE_LEAVE_EDGES) begin
+                core_in_reset = 1'b0;
+                core_left = 1'b1;
             end
             mbist_low_edges = mbist_en ? 0 : mbist_low_edges + 1;
             #(drive_ns);
@@ -394,7 +423,8 @@ module braille_acq_tb;
     // Watch ring_out: passed beats must appear one cycle after they entered
     always @(negedge ring_clk) begin
         bit quiet;
-        quiet = ring_judged && ((!ring_rst_n && ring_fall_edges >= 2) || (ring_rst_n && ring_rise_edges < 2));
+        quiet = ring_judged && ((!ring_rst_n && ring_fall_edges >= RING_ENTER_EDGES)
+                                || (ring_rst_n && ring_rise_edges < RING_LEAVE_EDGES));
         if (ring_out_valid && quiet)
             fail($sformatf("ring_out_valid in ring reset, beat %04h", ring_out_data));
         else if (ring_out_valid && ring_judged && ring_rst_n) begin
@@ -601,6 +631,14 @@ module braille_acq_tb;
         rst_n = level;
     endtask
 
+    // A reset edge on a clk edge could be taken on either, so we move it by a fifth of a cycle
+    task automatic off_clk_edge();
+        real phase;
+        phase = ($realtime - clk_edge_ns) / period_ns;
+        if (phase < 0.1 || phase > 0.9)
+            #(0.2 * period_ns);
+    endtask
+
     task automatic ring_reset(bit level);
         @(posedge ring_clk);
         #(0.1 * ring_half_ns);
@@ -758,9 +796,11 @@ module braille_acq_tb;
             while (ring_tx_q.size() != 0)
                 @(posedge ring_clk);
             #(pulse_delay_ns[i]);
+            off_clk_edge();
             what = $sformatf("reset pulse at %t, %0.1f ns after the data beat of an arm", $realtime, pulse_delay_ns[i]);
             rst_n = 1'b0;
             #3.0;
+            off_clk_edge();
             rst_n = 1'b1;
             ring_response(1'b1, REG_CMD, status, rdata);
             if (status != IN_RESET)
@@ -806,27 +846,27 @@ module braille_acq_tb;
             @(posedge ring_clk);
         ring_reset(1'b0);
 
-        // Beats in the ring reset are ignored, an arm among them too
+        // Beats in the ring reset are ignored from its first edge on, an arm among them too
+        ring_tx_q.push_back('{data: 16'h1234, through: 1'b0, request: 1'b0});
         ring_tx_q.push_back('{data: request_header(NODE, 1'b1, REG_CMD), through: 1'b0, request: 1'b0});
         ring_tx_q.push_back('{data: 16'h0001, through: 1'b0, request: 1'b0});
-        ring_tx_q.push_back('{data: 16'h1234, through: 1'b0, request: 1'b0});
         repeat (8) @(posedge ring_clk);
         if (ring_rx_q.size() != 0)
             fail("answer sent after the ring reset caught the access");
         ring_rx_q.delete();
 
-        // An access in the first cycle after the release is dropped or answered in full
+        // An access on the edges before the node leaves reset is ignored, and a foreign
+        // message on the edge it leaves must pass
         ring_reset(1'b1);
         ring_tx_q.push_back('{data: request_header(NODE, 1'b0, REG_ID), through: 1'b0, request: 1'b1});
-        ring_tx_q.push_back('{data: 16'h0000, through: 1'b0, request: 1'b0});
+        for (int i = 2; i < RING_LEAVE_EDGES; i++)
+            ring_tx_q.push_back('{data: 16'h0000, through: 1'b0, request: 1'b0});
+        foreign_message(request_header(4'd3, 1'b0, REG_STATUS), 16'($urandom));
         repeat (RING_TIMEOUT) @(posedge ring_clk);
-        if (ring_rx_q.size() == 2) begin
-            if (ring_rx_q[0].data != {1'b0, NODE, 3'b000, REG_ID} || ring_rx_q[1].data != ID_VALUE
-                    || ring_rx_q[1].cycle != ring_rx_q[0].cycle + 1)
-                fail($sformatf("access after the ring reset answered %04h %04h", ring_rx_q[0].data, ring_rx_q[1].data));
-        end else if (ring_rx_q.size() != 0)
-            fail($sformatf("access after the ring reset gave %0d beats", ring_rx_q.size()));
-        $display("access in the first cycle after the ring reset: %s", ring_rx_q.size() == 0 ? "dropped" : "answered");
+        if (through_q.size() != 0)
+            fail("foreign message after the ring reset not passed through");
+        if (ring_rx_q.size() != 0)
+            fail($sformatf("access in the ring reset window gave %0d beats, first %04h", ring_rx_q.size(), ring_rx_q[0].data));
         ring_rx_q.delete();
 
         expect_reg(REG_ID, 16'hffff, ID_VALUE, "after the ring reset");
