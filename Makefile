@@ -110,8 +110,9 @@ acq_corr_global_files :=
 acq_corr_resize_files :=
 acq_corr_detail_files := flow/common/supplies.tcl
 acq_corr_cts_files := flow/common/clock_rc.tcl flow/common/tree_macros_off.tcl flow/common/tree_repair.tcl \
+	flow/common/tree_balance.tcl flow/acq_corr/tree_post.tcl \
 	constraints/acq_corr/func.sdc constraints/acq_corr/common.sdc flow/acq_corr/timing.tcl flow/acq_corr/tree_timing.tcl
-acq_corr_grt_files := flow/common/clock_rc.tcl
+acq_corr_grt_files := flow/common/clock_rc.tcl flow/common/tree_balance.tcl flow/common/route_balance.tcl
 acq_corr_route_files :=
 acq_corr_fill_files :=
 acq_corr_final_files := flow/common/final_corners.tcl

@@ -57,11 +57,25 @@ export CAP_MARGIN = 10
 export LAYER_PARASITICS_FILE = flow/common/clock_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = flow/common/tree_macros_off.tcl
-export POST_CTS_TCL = flow/common/tree_repair.tcl
+export POST_CTS_TCL = flow/acq_corr/tree_post.tcl
+export TREE_REPAIR_TCL = flow/common/tree_repair.tcl
+export TREE_BALANCE_TCL = flow/common/tree_balance.tcl
+# The clock gates are the only branch roots
+export TREE_BALANCE_ROOTS =
+export TREE_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export TREE_BALANCE_TOLERANCE = 8
+export TREE_BALANCE_STEP = 18
+export TREE_BALANCE_ROUNDS = 6
+export TREE_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TREE_CLOCK_SLEW = 45
+# Extracted wires read up to 35 ps slower on a path than the estimates that the repairs
+# see (r09: -16.7 ps after a global route with room), so setup repair keeps some back.
+export SETUP_SLACK_MARGIN = 15
 export TREE_SDC_FILES = constraints/acq_corr/func.sdc flow/acq_corr/timing.tcl flow/acq_corr/tree_timing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold inside the partition reads 4 to 6 ps worse in the top's flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
 # Route
+export POST_GLOBAL_ROUTE_TCL = flow/common/route_balance.tcl
 export POST_FINAL_REPORT_TCL = flow/common/final_corners.tcl

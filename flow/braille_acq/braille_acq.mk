@@ -23,9 +23,9 @@ braille_acq_global_files := flow/braille_acq/scan_stitch.tcl
 braille_acq_resize_files := flow/braille_acq/repair_setup.tcl
 braille_acq_detail_files := flow/braille_acq/supplies.tcl
 braille_acq_cts_files := flow/common/clock_rc.tcl flow/braille_acq/tree_trunk.tcl flow/braille_acq/tree_srams_off.tcl flow/common/tree_repair.tcl \
-	flow/braille_acq/tree_balance.tcl flow/braille_acq/tree_post.tcl \
+	flow/common/tree_balance.tcl flow/braille_acq/tree_post.tcl \
 	$(braille_acq_constraints)
-braille_acq_grt_files := flow/common/clock_rc.tcl flow/braille_acq/route_setup.tcl flow/braille_acq/tree_balance.tcl flow/braille_acq/route_balance.tcl
+braille_acq_grt_files := flow/common/clock_rc.tcl flow/braille_acq/route_setup.tcl flow/common/tree_balance.tcl flow/common/route_balance.tcl
 braille_acq_route_files :=
 braille_acq_fill_files :=
 # The routed partition's layout goes into the top's GDS; on preliminary views

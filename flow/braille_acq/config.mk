@@ -67,12 +67,13 @@ export PRE_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_trunk.tcl
 export TREE_SRAMS_OFF_TCL = $(BRAILLE_ACQ_FLOW)/tree_srams_off.tcl
 export POST_CTS_TCL = $(BRAILLE_ACQ_FLOW)/tree_post.tcl
 export TREE_REPAIR_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/tree_repair.tcl
-export TREE_BALANCE_TCL = $(BRAILLE_ACQ_FLOW)/tree_balance.tcl
+export TREE_BALANCE_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/tree_balance.tcl
 # Trunk and H of the largest clock buffer, taps at the partition pins like the tree's
 export TREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TREE_TAP_BUFFER = BUFx12_ASAP7_75t_L
 # Center of the 20 um spine under the partitions
 export TREE_SPINE_DEPTH = 10
+export TREE_BALANCE_ROOTS = clk_tap_* clk_column_? clk_spine_? clk_sram_* clk_north
 export TREE_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export TREE_BALANCE_TOLERANCE = 10
 export TREE_BALANCE_STEP = 20
@@ -85,7 +86,7 @@ export HOLD_SLACK_MARGIN = 20
 
 # Route
 export PRE_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_FLOW)/route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_FLOW)/route_balance.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/route_balance.tcl
 # The clock keeps to M5 to M7, the layers that its estimate and the trunk assume
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_FINAL_REPORT_TCL = $(BRAILLE_ACQ_FLOW)/upper_layers.tcl

@@ -1,12 +1,14 @@
-# Branches of the top's clock onto one arrival: delay ahead of their roots
+# Branches of a clock onto one arrival: delay ahead of their roots
 
-# A branch root is a partition tap, a column, spine or north tap, an SRAM's clock buffer or
-# a clock gate. Each register and SRAM belongs to the first root above it. A partition's registers arrive at its clock pin plus
-# the view's clock tree paths. Each branch's arrivals span a range at the slow corner, and
-# we put the middle of every range on the latest one's (as found in the first round), with
-# BALANCE_BUFFER cells ahead of the early roots. Where a root and a root above it are both early, the upper one goes
-# first. Each stage sets ::tree_balance_before and ::tree_balance_after, the commands
-# around the insertions: legalizing and, after global routing, routing the new nets.
+# A branch root is an instance that TREE_BALANCE_ROOTS names (glob patterns) or a clock
+# gate. Each register and SRAM clock pin belongs to the first root above it, and those with
+# none above belong to the trunk, which takes no delay. A hardened partition's registers
+# arrive at its clock pin plus its view's clock tree paths. Each branch's arrivals span a
+# range at the slow corner, and we put the middle of every range on the latest one's (as
+# found in the first round), with TREE_BALANCE_BUFFER cells ahead of the early roots.
+# Where a root and a root above it are both early, the upper one goes first. Each stage
+# sets ::tree_balance_before and ::tree_balance_after, the commands around the
+# insertions: legalizing and, after global routing, routing the new nets.
 
 # The clock arrival helpers come with the constraints, which a later stage no longer sources
 if {[info commands ::clock_arrival::latencies] eq ""} {
@@ -30,9 +32,12 @@ proc ::partition_insertion {} {
 
 proc ::is_branch_root {inst} {
   set name [$inst getName]
-  return [expr {[string match clk_tap_* $name] || [string match clk_column_? $name] || [string match clk_spine_? $name]
-    || [string match clk_sram_* $name]
-    || $name eq "clk_north" || [string match ICG* [[$inst getMaster] getName]]}]
+  foreach pattern $::env(TREE_BALANCE_ROOTS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return [string match ICG* [[$inst getMaster] getName]]
 }
 
 # The clock input of a buffer, inverter or clock gate
@@ -70,7 +75,6 @@ proc ::root_above {net} {
 
 # {root {arrivals}}, slow corner, with the partitions' registers at their range's ends
 proc ::branch_arrivals {} {
-  lassign [::partition_insertion] inner_min inner_max
   set branches {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     if {$clock ne "clk"} {
@@ -81,21 +85,23 @@ proc ::branch_arrivals {} {
         continue
       }
       set root [::root_above [[sta::sta_to_db_pin $pin] getNet]]
-      if {$root ne ""} {
-        dict lappend branches [$root getName] [dict get $corners slow]
-      }
+      dict lappend branches [expr {$root eq "" ? "" : [$root getName]}] [dict get $corners slow]
     }
   }
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == acq_corr"] -filter "lib_pin_name == clk"] {
+  set partitions [get_cells -quiet -filter "ref_name == acq_corr"]
+  if {[llength $partitions]} {
+    lassign [::partition_insertion] inner_min inner_max
+  }
+  foreach pin [expr {[llength $partitions] ? [get_pins -of_objects $partitions -filter "lib_pin_name == clk"] : {}}] {
     set at [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
     set root [::root_above [[sta::sta_to_db_pin $pin] getNet]]
     dict lappend branches [$root getName] [expr {$at + $inner_min}] [expr {$at + $inner_max}]
   }
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
+  set srams [get_cells -quiet -filter "ref_name =~ fakeram*"]
+  foreach pin [expr {[llength $srams] ? [get_pins -of_objects $srams -filter "lib_pin_name == clk"] : {}}] {
     set root [::root_above [[sta::sta_to_db_pin $pin] getNet]]
-    if {$root ne ""} {
-      dict lappend branches [$root getName] [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    }
+    dict lappend branches [expr {$root eq "" ? "" : [$root getName]}] \
+      [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
   }
   return $branches
 }
@@ -131,6 +137,11 @@ proc ::balance_branches {label} {
     set depths {}
     dict for {root center} $centers {
       set chain {}
+      if {$root eq ""} {
+        dict set parents $root {}
+        dict set depths $root -1
+        continue
+      }
       set above [::root_above [[::clock_input [$block findInst $root]] getNet]]
       while {$above ne ""} {
         lappend chain [$above getName]
@@ -143,6 +154,9 @@ proc ::balance_branches {label} {
     set moves {}
     set order [lsort -integer -index 0 [lmap root [dict keys $centers] {list [dict get $depths $root] $root}]]
     foreach root [lmap pair $order {lindex $pair 1}] {
+      if {$root eq ""} {
+        continue
+      }
       set room 1
       dict for {branch center} $centers {
         if {$branch ne $root && $root ni [dict get $parents $branch]} {
@@ -184,7 +198,7 @@ proc ::balance_branches {label} {
   }
   foreach root [lsort -dictionary [dict keys $centers]] {
     set times [dict get $branches $root]
-    puts [format "Clock %s: %-40s %5d registers, %.1f to %.1f ps" $label $root [llength $times] \
+    puts [format "Clock %s: %-40s %5d registers, %.1f to %.1f ps" $label [expr {$root eq "" ? "(trunk)" : $root}] [llength $times] \
       [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
   }
 }
