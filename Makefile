@@ -164,7 +164,7 @@ abstract-acq_corr: final-acq_corr
 	done
 	mkdir -p $(acq_corr_views)
 	cp $(acq_corr_results)/acq_corr.lef $(acq_corr_results)/acq_corr_slow.lib \
-		$(acq_corr_results)/acq_corr_fast.lib $(acq_corr_results)/acq_corr_typ.lib $(acq_corr_views)/
+		$(acq_corr_results)/acq_corr_fast.lib $(acq_corr_results)/acq_corr_typ.lib $(acq_corr_results)/acq_corr_clock.txt $(acq_corr_views)/
 
 # CI entry: model, bench and mutants at both levels, the partition through
 # placement with its checks, and the early sign-off checks of both levels

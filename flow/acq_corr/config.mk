@@ -79,3 +79,5 @@ export HOLD_SLACK_MARGIN = 10
 # Route
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_balance.tcl
 export POST_FINAL_REPORT_TCL = flow/common/final_corners.tcl
+# The registers' clock arrival for the top's tree, written beside the views
+export CLOCK_RANGE_FILE = acq_corr_clock.txt

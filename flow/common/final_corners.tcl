@@ -14,3 +14,24 @@ report_tns
 report_clock_skew
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# Registers' clock arrival at the slow corner, for the level above: its tree balances the
+# partition's registers, not the clock gates and SRAMs that the view's clock tree paths include
+if {[info exists ::env(CLOCK_RANGE_FILE)]} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        lappend times [dict get $corners slow]
+      }
+    }
+  }
+  set range [open $::env(RESULTS_DIR)/$::env(CLOCK_RANGE_FILE) w]
+  puts $range [format "%.3f %.3f" [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+  close $range
+  puts [format "Registers' clock arrival at the slow corner: %.1f to %.1f ps, %d registers" \
+    [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [llength $times]]
+}

@@ -16,6 +16,14 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 }
 
 proc ::partition_insertion {} {
+  # The registers' own range where the partition wrote it, else the view's clock tree paths
+  set range $::env(ACQ_CORR_VIEWS)/acq_corr_clock.txt
+  if {[file exists $range]} {
+    set file [open $range]
+    lassign [read $file] low high
+    close $file
+    return [list [expr {$low * 1e-12}] [expr {$high * 1e-12}]]
+  }
   set view [open $::env(ACQ_CORR_VIEWS)/acq_corr_slow.lib]
   set text [read $view]
   close $view
