@@ -11,9 +11,8 @@ The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one top level,
 partition, ``acq_corr``.
 
 What is seen at the ports and registers, and the arithmetic of every result
-bit, is in the interface document (doc/interface.rst). This document
-explains how the design meets its targets and derives its sizes and
-margins.
+bit, is in the *Braille-ACQ interface*. This document explains how the design
+meets its targets and derives its sizes and margins.
 
 Signal plan
 -----------
@@ -36,7 +35,7 @@ between the bands. The reference paper on cross-band aided acquisition of
 GPS L1 and L5 (Section VI) takes 0.25 L1 chip as the largest L1 error, which
 is 2.5 L5 chips. With 4 L5 chips of divergence the window must span
 plus or minus 6.5 chips, or 27 half-chip delays. ``DELAYS`` is 28, set at
-the first cell count (runs/), so the window spans -7 to +6.5 chips around
+the first cell count (r01), so the window spans -7 to +6.5 chips around
 the predicted phase and a perfect candidate peaks at delay 14. The plan's
 32 delays (-8 to +7.5 chips) cost about 6,500 more cells in each
 partition.
@@ -92,6 +91,12 @@ the partition always writes exactly four sums a cell, and in the usual case
 we drop the shorter partial period (at most 0.5 ms, at most 0.58 dB of
 loss).
 
+Every job reaches all four dumps. A sweep of every phase word and every
+Doppler value through the scaler's rule, at 28, 30 and 32 delays
+(model/fill_reach.py), finds the latest epoch that a job's fourth sum needs
+at beat 8,951, 1,279 beats before the snapshot ends. The dump writer
+therefore has no zero fill for a missing sum.
+
 Four consecutive bits of the 20-bit Neuman-Hofman code take only eight sign
 patterns up to an overall sign, so the peak search combines the four sums
 with each of the eight patterns and keeps the largest Robertson magnitude.
@@ -107,31 +112,43 @@ sustained goal of four candidates per 10,500 cycles leaves 260 cycles
 between passes. Jobs are double-buffered in the partitions, so the queue
 scales and loads the next four jobs during the current pass, and the gap is
 only the pipeline's turnaround. The peak search of a pass runs in the first
-few hundred cycles of the next pass, on the other sum SRAM.
+few hundred cycles of the next pass, on the other sum SRAM. The sustained
+run measures 10,242 cycles for four candidates, on the frozen RTL and again
+with the register slices added after it (see Paths across the die).
 
 Units
 -----
 
-============================  =========  =====================================================
-unit                          level      job
-============================  =========  =====================================================
-``snapshot_writer``           top        packs beats into 256-bit words and writes the five snapshot SRAMs
-``replay_reader``             top        reads a pass and broadcasts a beat a cycle with equal latency
-``candidate_queue``           top        128-entry queue, scaler with GF(2) jump-ahead, dispatch
-``result_collector``          top        takes the partitions' results into the 128-entry result FIFO, credits
-``ring_node``                 top        configuration ring node and the request/response handshake
-``carrier_nco``               partition  carrier phase of eight samples a cycle, one per bin
-``carrier_wipe``              partition  3-bit carrier table and the wipe-off
-``code_generator``            partition  L5 pilot code, four chips a cycle, and the replica shift register
-``correlator_bank``           partition  ``DELAYS`` correlators of one bin: tree, accumulator, shadow
-``dump_writer``               partition  writes the shadow registers into the sum SRAM at each dump
-``peak_search``               partition  patterns, magnitude, peak, runner-up, noise mean
-``mbist_engine``              both       March C- through the SRAM wrappers
-============================  =========  =====================================================
+======================  =========  ===================================================================
+unit                    level      job
+======================  =========  ===================================================================
+``snapshot_writer``     top        packs beats into 256-bit words and writes the five snapshot SRAMs
+``replay_reader``       top        reads a pass and broadcasts a beat a cycle with equal latency
+``candidate_queue``     top        128-entry candidate FIFO in one SRAM
+``candidate_scaler``    top        turns a candidate into a job, with GF(2) jump-ahead of XA and XB
+``pass_control``        top        loads jobs into free partition slots, starts passes, ``PENDING``
+``job_slice``           top        one job register in front of each partition
+``result_slice``        top        two-entry result buffer behind each partition
+``result_collector``    top        takes the results into the 128-entry result FIFO
+``ring_node``           top        configuration ring node and the ring side of the handshake
+``acq_regs``            top        core side of the handshake, request capture, register map
+``reset_stage``         top        one core reset register beside each unit and slice
+``carrier_nco``         partition  carrier phase of eight samples a cycle, one per bin
+``carrier_wipe``        partition  3-bit carrier table and the wipe-off
+``code_generator``      partition  L5 pilot code, four chips a cycle, and the replica shift register
+``segment_control``     partition  which beats the correlators keep and when they dump
+``correlator_bank``     partition  ``DELAYS`` correlators of one bin: tree, accumulator, shadow
+``dump_writer``         partition  writes the shadow registers into the sum SRAM at each dump
+``peak_search``         partition  patterns, magnitude, peak, runner-up, noise mean
+``mbist_engine``        both       March C- through the SRAM wrappers
+======================  =========  ===================================================================
 
 The accumulate is a single-cycle loop at 1 GHz, so the eight-lane adder
 tree is registered in front of it and the loop holds only the 19-bit add.
 The shadow registers load once a code period, and their clock is gated.
+Restart and shadow load reach all 56 correlators, so each correlator
+registers its own copy a cycle ahead. A single restart flop behind every
+accumulator needed a buffer tree of five levels and missed by 13 ps (r02).
 
 Replay latency
 ~~~~~~~~~~~~~~
@@ -141,8 +158,35 @@ five cycles, equal at all four partitions: the SRAM read, the capture
 register after the 5:1 select, the serializer register, the spine register
 at the center of the spine, and the partition's own input register. The
 partitions sit in a row, so the spine register drives all four with wires of
-at most half the row (about 230 um on M5 to M7 with repeaters), which fits
-in one cycle.
+at most half the 510 um row (about 255 um on M5 to M7 with repeaters), which
+fits in one cycle with more than 100 ps to spare at placement (t05).
+
+Paths across the die
+~~~~~~~~~~~~~~~~~~~~
+
+The job bus and the result collection cross the die as well. The collector
+sits at the east end of the south band, about 400 um from ``u_corr0``. Both
+had over 100 ps in hand at placement (t05), but in the first routed top (t15) ``u_corr0``'s ``res_valid``
+into the collector missed setup by 56.6 ps and its ``job_ready`` into the
+scaler by 11.9 ps. Each partition's handshakes therefore pass a register
+slice:
+
+- ``result_slice`` is a two-entry skid buffer. Valid, ready and data leave
+  from flops, so a result still moves every cycle, and the path from a
+  partition to the collector gains one cycle.
+- ``job_slice`` holds one job. It offers ready to pass control one cycle
+  after the partition's own, so a job never reaches a partition ahead of
+  that partition's ``rep_start``, which a deeper buffer would allow.
+
+Neither slice slows the passes (see Throughput).
+
+The core reset crossed the die from one synchronizer output as well, and
+t15 missed hold by 28.9 ps from it into the snapshot writer. The
+synchronizer now drives one register beside each top unit and each slice
+(``reset_stage``), as it already did for each partition's ``rst`` port.
+These registers are kept through synthesis, so no reset net spans the die
+within a cycle, and the core enters and leaves reset one ``clk`` cycle
+later than at the freeze.
 
 Memories
 --------
@@ -160,7 +204,7 @@ A pass writes 2 bins x ``DELAYS`` x 4 sums, 224 words at 28 delays and
 exactly one 256x32 macro at 32, so the two macros work as a ping-pong pair.
 Above 32 delays they would have to form one 512-word circular buffer and the
 result's delay field would widen, but the first cell count set ``DELAYS`` to
-28 (runs/).
+28 (r01).
 
 The kit ships no model for ``fakeram7_128x64``, and its other models OR each
 write into the old word, so the project has its own models of all three in
@@ -190,14 +234,62 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, and
 timing adds 5% on-chip variation. Each domain has its own reset pin,
 asynchronous at the pin and released through a two-flop ``reset_sync``.
 Every other flop uses synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset. Each domain's reset is also synchronized into the other
-domain, where it clears that side's half of the ring handshake, so that a
-short reset of either side can't leave a request set on one side only.
+asynchronous reset. The ring node takes its reset straight from its
+synchronizer. The core synchronizer reaches the units only through their
+``reset_stage`` registers and the partitions' reset registers, so the core
+enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it
+three or four cycles after ``rst_n`` rises. Each domain's reset is also
+synchronized into the other domain, where it clears that side's half of the
+ring handshake, so that a short reset of either side can't leave a request
+set on one side only.
 
-The only crossings are the ring handshake (a request line and a response
-line, each through ``sync_2ff``, with the request and response words held
-stable while their line is up) and the two resets. Timing bounds each of
-them with ``set_max_delay`` and removes only its hold check.
+The only crossings are the ring handshake and the two resets. The handshake
+has a request line and a response line, each through ``sync_2ff``, and the
+request and response words are held stable while their line is up. The core
+takes the request word (write bit, address and data bit 0) into registers
+of its own, whose clock gate opens on the synchronized request, and makes
+the access from them a cycle later. The crossing so ends at flop inputs with
+no gate on the way, and the read mux sees only core registers. At the
+freeze the request address ran through the read mux that core paths share,
+and the hold buffers that an ECO put on those gates took the crossing to
+-118.3 ps (t15). Timing bounds each crossing with a ``set_max_delay`` of
+1 ns and removes only its hold check.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+In the partition the tree builder makes the tree from the clock pin at the
+center of the south edge, nearest the spine, out of LVT BUFx12 and BUFx8.
+The two sum SRAMs come off the clock net before the tree and then get a
+buffer each beside their pin, fed two levels above the register leaves, so
+that they are clocked at about the registers' arrival. After the tree, and
+again after global routing, delay ahead of the bank and shadow clock gates
+puts the gated branches on the free registers' arrival, and a leaf driver
+whose pin is over 45 ps at the slow corner is upsized. The partition writes
+its registers' clock arrival range at the slow corner beside its timing
+views, for the top.
+
+The top's clock is a designed structure. It enters at the north edge in the
+channel between ``u_corr1`` and ``u_corr2`` and runs down that channel as a
+trunk of the largest clock buffer to a central driver in the spine. From
+there an H of equal arms reaches the four columns of the die. Each arm ends
+in a tap that drives the partition's clock pin and a column driver that
+feeds taps at the middle of the column's registers in the south band and in
+the spine, the column's clock gates and a buffer beside each SRAM's clock
+pin. The registers in the north channel have a tap off the trunk, and the
+tree builder makes only the small trees below the taps. Every tap and clock
+gate is the root of a branch, and delay ahead of the roots puts the middle
+of each branch on the latest branch, after the tree, again on the global
+routes and again in the routed ECO. A partition's branch is its clock pin
+plus the arrival range that the partition wrote. The ring clock gets a plain
+tree from the builder.
+
+The clock arrivals at the registers may spread at most 80 ps within a
+partition and 100 ps over the whole hierarchy, at the slow corner. On t15's
+placement the designed tree spreads the top's registers over 77 ps at the
+tree and after global routing, the partition's own range, where the stock
+tree spread them over 152 ps. The structure, every change made to it and
+the runs behind each are in *Power grid and clock as built*, section Clock.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -217,47 +309,117 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is square, about 104 x 104 um at 54% utilization. The 64
-correlators alone hold about 5,500 flops, which as scan flops take about
-2,000 um2, so the core is sized from the scan netlist, not the synthesized
-one. Inputs enter on the south edge. The wipe-off and the code generator
-sit along the south, the bin 0 bank fills the west half and the bin 1 bank
-the east half. The two 256x32 SRAMs stand upright and face each other at the
-north-center, flush with the core's north edge so that no short rows lose
-their taps, with ``dump_writer`` and ``peak_search`` between them. Test pins
-sit on the north edge. Signals route on M2 to M5, and M5 and M6 carry the
-grid.
+The partition holds 48,702 cells at synthesis (r08, ``DELAYS`` 28) and
+50,853 placed and routed, without fill and taps (r07). That is 1.8 times the
+specification's estimate of 27,000 cells, from which this plan first drew a
+partition of about 104 x 104 um and a top of about 466 x 233 um. The two
+correlator banks hold most of the cells, and each delay of the window costs
+about 1,600 cells over both bins (r01). The outlines grew with the count:
+
+================  ========================  =====================================
+level             outline                   basis
+================  ========================  =====================================
+``acq_corr``      119.88 x 119.88 um die,   54% utilization of the scan netlist
+                  117.72 um square core     with the SRAMs and their halos
+``braille_acq``   534.06 x 267.03 um        2:1, as wide as four partitions,
+                                            three 10 um channels and the side
+                                            margins need
+================  ========================  =====================================
+
+The core is sized from the scan netlist, not the synthesized one, because
+every flop becomes a scan flop after the floorplan (SDFHx1 is 0.3645 um2
+against 0.2916 um2 for DFFHQNx1), and the partition has about 6,900 flops.
+The side is the odd number of 1.08 um steps nearest 54% utilization, which
+puts the core's north edge on the M4 track grid where the SRAMs' pins must
+sit, and the die adds one step all round. At r08's count that is a
+117.72 um core in a 119.88 um die. The routed partition stands at 57.7%
+with its taps (r08).
+
+Inputs enter on the south edge, and the clock pin sits at its center. The
+two 256x32 SRAMs stand upright at the north-center and face each other
+across a 19.44 um channel that serves both pin edges. They are flush with
+the core's north edge, so that no short rows lose their taps. Test pins sit
+on the north edge beside them. The bin 0 bank fills the west half and the
+bin 1 bank the east half. The dump writer and the peak search are left to
+the placer, which puts them against the west edge rather than between the
+SRAMs, and their paths to the SRAMs meet timing there (r05). Signals route
+on M2 to M5, and M5 and M6 carry the grid.
 
 Top
 ~~~
 
-The top outline is a 2:1 rectangle of about 466 x 233 um. The four
-partitions form a row under the north edge, 10 um apart (the limit is
-12 um), all in R0. Ring and test pins come down to the top logic on M7 over
-the partitions and through the channels. A spine band of about 20 um runs
-east and west under the partitions, with the replay broadcast, the job bus,
-the result collection and the core-side registers.
+The top outline is a 2:1 rectangle just wide enough for the row of
+partitions. Four partitions of 119.88 um, three channels of 10 um rounded
+up to the site grid, 10 um at each side and the 2.16 um ring add up to
+534.0 um, which is rounded up to a whole number of row pairs. The channels
+between the partitions come out at 10.044 um, where 12 um is the most
+allowed. The macros take 52% of the core and the top's own cells 1.3%
+(t08), so the top is sized by its row of partitions and its wires, not by
+its cells.
 
-The five snapshot SRAMs stand upright in the middle of the south band in
-facing pairs (MY and R0), so each logic channel between them serves two pin
-edges; the write data bus and the 5:1 read select live in those channels.
-The candidate queue and its SRAM sit next to the candidate pins, the
-collector and its SRAM next to the result pins, and the snapshot group over
-the sample pins. The south pin order belongs to the neighbouring tracking
-block and is written at RTL freeze, so the floorplan script reads it from
-one committed file and places each unit by its pin group. Another order then
-costs a run, not a new floorplan. Signals route up to M7, and M8 and M9
-carry power only.
+The four partitions form a row under the north edge, all in R0. A channel of
+rows 8 um deep lies between them and the core's north edge and holds the
+port buffers of their north pins and the nets to them. With the partitions
+flush against the edge, those nets had only the 2.16 um ring to run along,
+and the detailed router gave up on them (t12). Every north pin is on M7. A
+pin that feeds exactly one partition pin sits right above it, ``clk`` and
+``rst_n`` sit over the middle channel, the ring group over the second
+partition and the test group over the third. They reach the top logic on M7
+over the partitions and through the channels.
+
+A spine band of at least 20 um runs east and west under the partitions,
+with the replay broadcast, the job bus and its slices, the result
+collection and the core-side registers. The SRAMs are centered in the band
+below it, so the placed spine is 35.34 um deep.
+
+The south band runs from the core's south edge up to the spine. Its units
+follow the south pin groups, west to east the candidate queue, the snapshot
+group and the collector. The snapshot group is as wide as its five SRAMs and
+three 15 um channels, and the other two share the rest equally. The
+snapshot SRAMs stand upright in the order MY, channel, R0, channel, R0, MY,
+channel, R0. In R0 their pins face west, so each outer channel serves two
+facing pin edges and the middle one serves the third SRAM, and the write
+data bus and the 5:1 read select live in those channels. The queue SRAM
+(the one that the candidate port reaches) and the FIFO SRAM stand at the
+outer ends of their units, pins facing inward. Every macro is placed with
+``place_macro``, which puts its pins on the routing tracks. A mirrored SRAM
+placed on the row grid alone had its pins between tracks, and the router
+found no path to them (t14).
+
+The south pin order belongs to the neighbouring tracking block, so the
+floorplan script reads it from one committed file (see RTL freeze) and
+places each unit by its pin group. Another order then costs a run, not a
+new floorplan. Each group's pins are on M5, centered on its unit at up to
+1.44 um apart, with the handshakes at the group ends nearer the spine's
+center (t02).
+
+Signals route on M2 to M7 and the clock on M5 to M7. M2 to M6 are blocked
+over the partitions except for a 1 um band along their pin edges, so the
+top crosses them on M7 only. M8 and M9 carry power only.
 
 Power
 -----
 
 Supply enters only from a bump array at 50 um pitch, VDD and VSS
-interleaved over the whole outline. Each bump is a pad of about 25 um on the
-M9 straps, and its sources are the strap points under the pad. The top uses
-M7 for straps and signals and keeps M8 and M9 for power. The partition uses
-M5 and M6 for its grid, with M6 straps as its supply pins, and the top joins
-them from M7.
+interleaved over the whole outline. Each bump is a 25 um pad that lands on
+four M9 straps of its net, and its sources are the strap points under the
+pad. The grid has these straps, each layer in VDD and VSS pairs:
+
+=======  =========  ============================================================
+layer    level      straps
+=======  =========  ============================================================
+M9, M8   top        2.0 um, a pair every 6.25 um over the whole die
+M7       top        0.544 um, a pair every 10.8 um over the top's logic and
+                    every 5.4 um over each partition
+M6       both       0.288 um, a pair every 5.4 um, the partition's supply pins
+M5       both       0.12 um, a pair every 5.4 um, and every 2.16 um over the
+                    partition's SRAMs
+M1, M2   both       rails under every row
+=======  =========  ============================================================
+
+2.0 um is the widest strap that M8 allows, and 0.544 um the widest on M7.
+Over the partitions the top's M7 straps are twice as dense as over its own
+logic, which doubles the points where the current enters a partition.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times virus
 power is 2.4% at virus power. Interleaved bumps leave each VDD bump about
@@ -269,16 +431,28 @@ The top's drop ends at the vias from its M7 straps down to the partition's
 M6 straps, and the partition's run must not treat its whole M6 strap as an
 ideal source, or the drop along M6 between two M7 straps is counted at
 neither level. So the partition's IR run takes its sources only at the
-points where the top's M7 straps cross its M6 straps, and the M7 strap
-pitch and offset at the top are fixed relative to the partition's origin in
-both floorplans.
+points where the top's M7 straps cross its M6 straps, 484 per net. The top
+lays those M7 straps from each partition's origin (VSS at 1.35 um and VDD at
+4.05 um, then every 5.4 um), so both floorplans agree on the crossings.
+
+With those sources the partition drops 0.44% on VDD (r08). The first top
+grid, with 1.6 um M8 and M9 straps every 12.5 um and M7 every 10.8 um over
+the partitions too, dropped 1.93% on VDD and 2.04% on VSS in t15, worst over
+``u_corr1`` and ``u_corr2``. On t15's database and virus power the grid
+above drops 0.97% and 1.04%. The change and its cause are in *Power grid and
+clock as built*, section Power grid.
 
 The macros are taken at 3.0 mW (256x256), 1.2 mW (256x32) and 0.8 mW
 (128x64) for IR analysis. The power virus is the bench run
-``+test=virus``: all four partitions correlate while a capture writes at
-one beat a cycle, with full-scale samples of random sign that toggle the
-adder trees hardest. Its flop toggle rate must be at least 1.2 times that of
-the sustained run.
+``+test=virus``. All four partitions correlate the same job (PRN 1, phase 0,
++40 kHz) while a capture writes at one beat a cycle. Each beat is the
+complement of the last or one of its variants with one or two bits left
+unflipped, whichever toggles the most registers in the sample path, the
+wipe, the adder trees and the accumulators of that job. Its flop toggle rate must be at least 1.2 times that of the
+sustained run, and it reaches 1.265 times (v01). Full-scale samples of
+random sign, as first planned, reached only 0.988, because their magnitude
+bits never change. The virus run draws 29.3 mW in one partition (r08) and
+159.5 mW in the whole block (t15).
 
 Test
 ----
@@ -290,9 +464,15 @@ location after global placement, per clock domain, at most 1,000 flops a
 chain. The partition has eight chains, and the top six of its own (five on
 ``clk``, one on ``ring_clk``), so ``braille_acq`` has 38. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with the test enable on
-``scan_en``. Memory BIST covers all 15 macros, one engine for each macro
-shape at the top and one in each partition, and passes in the bench run
-``+test=mbist`` on RTL and on the final netlists.
+``scan_en``.
+
+Memory BIST covers all 15 macros, with three engines at the top (the
+snapshot SRAMs, the queue SRAM and the FIFO SRAM) and one in each
+partition, and passes in the bench run ``+test=mbist`` on RTL and on the
+final netlists. Each engine registers its own start beside its macros and is kept
+as a module of its own through synthesis. Flattened synthesis had merged
+two alike engines into one set of registers that drove SRAMs at both ends of
+the die (t06).
 
 Levels and sign-off
 -------------------
@@ -311,8 +491,8 @@ sustained run prints as ``FIGURE cycles_per_four N``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e902743. Later RTL changes need a reason from a
-report, a review or a failing test, and are recorded in runs/ with it.
+The RTL was frozen at commit e902743. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 The south pin order is the one in flow/braille_acq/pin_order.txt at that
 commit, west to east: ``cand_data`` (from bit 0), ``cand_valid``,
@@ -321,15 +501,42 @@ commit, west to east: ``cand_data`` (from bit 0), ``cand_valid``,
 now on, and the floorplan places the queue, the snapshot group and the
 collector by it.
 
-The measured partition holds about 48,600 cells at synthesis, 1.8 times the
-estimate, so the outlines are larger than the plan's first figures:
+The RTL has changed since the freeze as follows:
 
-================  ========================  =====================================
-level             outline                   basis
-================  ========================  =====================================
-``acq_corr``      119.88 x 119.88 um die,   54% utilization of the scan netlist
-                  117.72 um square core     with the SRAMs and their halos
-``braille_acq``   534.06 x 267.03 um        2:1, as wide as four partitions,
-                                            three 10 um channels and the side
-                                            margins need
-================  ========================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - change
+     - reason
+     - commit
+   * - the dump writer's zero fill for a sum without a dump is removed
+     - No job can reach it. The sweep in Segments and sign patterns gives
+       every job four dumps, and the partition's line and branch coverage
+       is now complete.
+     - 9e51c52
+   * - register slices on each partition's result and job handshakes
+     - t15 timing: setup -56.6 ps from ``u_corr0``'s ``res_valid`` into
+       the collector (45 of the 48 failing endpoints) and -11.9 ps from its
+       ``job_ready`` into the scaler
+     - ea1bfeb
+   * - the core captures the ring request word in registers of its own
+     - t15 timing: the 1 ns crossing from the ring node's request address
+       through the shared read mux into ``resp_rdata`` at -4.1 ps, and
+       -118.3 ps after the ECO's hold buffers
+     - ea1bfeb
+   * - a core reset register beside each top unit and each slice
+     - t15 timing: hold -28.9 ps from the core reset's synchronizer, whose
+       one output fanned out over the die, into the snapshot writer
+     - ea1bfeb
+   * - packed register arrays in the partition, and a reset on its BIST
+       request and compare flops
+     - r08's proof of the partition against the RTL left 4,009 next states
+       and 60 macro inputs unpaired. With these two changes all 7,072 next
+       states and 86 macro inputs pair.
+     - 5dae04d, c504c1c
+
+The bench, coverage, mutants and the model check pass on the changed RTL,
+and the sustained run still needs 10,242 cycles for four candidates. r08
+and t15 were built from the frozen RTL, so their figures do not include
+these changes.
