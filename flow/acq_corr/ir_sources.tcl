@@ -2,10 +2,10 @@
 #   IR_ODB=DATABASE IR_OUT=FILE openroad -no_init -exit flow/acq_corr/ir_sources.tcl
 
 # The top's macro grid over each partition counts its M7 straps from the partition's
-# origin: VSS at 1.35 um and VDD at 4.05 um, then every 5.4 um. Each crossing with an M6
+# origin: VSS at 2.7 um and VDD at 8.1 um, then every 10.8 um. Each crossing with an M6
 # strap of the same net is a point where the top feeds the partition.
-set pitch 5.4
-set offsets {VSS 1.35 VDD 4.05}
+set pitch 10.8
+set offsets {VSS 2.7 VDD 8.1}
 
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]

@@ -30,13 +30,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 straps are their supply pins. The top routes no signal
-# over them, so their M7 straps are twice as dense as the core's, which doubles
-# the crossings where the current enters. They count from each partition's own
-# origin, VSS at 1.35 um and VDD at 4.05 um and then every 5.4 um, so the
-# partition's IR run can take its sources at the same crossings.
+# Partitions: their M6 straps are their supply pins. The M7 straps over them
+# count from each partition's own origin, VSS at 2.7 um and VDD at 8.1 um
+# and then every 10.8 um, so the partition's IR run can take its sources at
+# the same crossings. Twice as dense, they left too few M7 tracks for the
+# top's nets across the partitions, and global routing overflowed there.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells acq_corr -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
