@@ -206,3 +206,108 @@ Second review
        straps cross its M6 straps, at positions fixed in both floorplans.
      - signoff ir of ``acq_corr`` with sources at the 242 crossings of
        each net: 0.44% on VDD and 0.42% on VSS (runs/r07)
+
+Review of the first full pass
+-----------------------------
+
+The first routed runs of both levels (r08, t15) were reviewed against the
+targets. Each row is a fault that their reports showed, the fix at its cause,
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - Each partition's result handshake went straight to the result
+       collector, so ``u_corr0/res_valid`` crossed about 400 um of die in one
+       cycle (setup -56.6 ps on 48 endpoints in t15), and
+       ``u_corr0/job_ready`` reached the scaler the same way (-11.9 ps).
+     - high
+     - A two-entry register slice per partition on the result side
+       (``g_result_slice``) and a job register per partition
+       (``g_job_slice``), so no valid, ready or data net crosses the die in
+       one cycle. A result reaches ``res_valid`` one cycle later.
+     - bench (all runs, ``cycles_per_four`` 10,242); t16 timing
+   * - R23
+     - Hold repair put buffers on gates shared by the ring request's 1 ns
+       crossing and core paths, and the bound into ``resp_rdata`` failed at
+       -118.3 ps after the t15 ECO.
+     - high
+     - The request word is captured in core registers of its own, clocked
+       through a gate that the synchronized request opens, so the crossing
+       meets no gate and the read mux sees only core registers.
+     - ``ring``, ``reset_ring``; t16 crossings and timing
+   * - R24
+     - One core reset synchronizer fanned out across the die in one cycle;
+       the worst hold of t15 (-28.9 ps) was the reset into the snapshot
+       writer.
+     - medium
+     - A register stage per unit and per slice on the synchronized reset.
+       The core ports now leave reset on the 4th ``clk`` edge after
+       ``rst_n`` rises, as the interface document states.
+     - ``reset_core``, ``reset_ring`` (each window edge checked); t16 timing
+   * - R25
+     - The clock spread 196.5 ps across the hierarchy in t15. The stock tree
+       spread the top's own registers over 152 ps, and leaf delays set on
+       placement estimates missed the routed tree by up to 90 ps.
+     - high
+     - A designed trunk, H and taps, with the tree builder making only the
+       small trees below the taps, and every branch balanced by delay ahead
+       of its root after the tree, after global routing and in the ECO. The
+       partition balances its gated branches the same way.
+     - flat timing skew (t16), doc/grid_and_clock.rst
+   * - R26
+     - The top dropped 1.93% on VDD and 2.04% on VSS against its 1.8% share;
+       with the partition's 0.42% on VSS the sum at 1.25 times virus power
+       was 3.08%, over 3%.
+     - high
+     - 2.0 um M8 and M9 straps every 6.25 um and M7 over the partitions
+       every 5.4 um; the partition's drop run takes its sources at the new
+       crossings.
+     - signoff ir at both levels; make total-drop; IR maps
+   * - R27
+     - 46 router markers (M5 end-of-line keep-outs) at the partitions' north
+       pins: the top's LEF of the partition wrote each pin's own joining
+       wire as an obstruction.
+     - medium
+     - The LEF takes the exact shapes on the pin layer, and each shape that
+       touches a pin joins that pin.
+     - signoff routing of t16
+   * - R28
+     - The top's wells check found 1,512 n-wells untied inside the four
+       partitions. It counts only the tap masters that the top places, and
+       the top's taps were RVT while the partition's are LVT.
+     - medium
+     - The top places the partition's LVT tap cell.
+     - signoff lvs of t16
+   * - R29
+     - The partition's RTL proof found 4 registers differing and 4,005
+       unmatched. Unpacked register arrays became memories with other flop
+       names, and BIST flops without reset were merged.
+     - medium
+     - Packed register arrays, and a synchronous reset on the BIST request
+       and compare flops.
+     - signoff rtl of the partition
+   * - R30
+     - One partition clock pin at 66.0 ps against 60 ps at the typical
+       corner, and 26 top pins over 320 ps at the slow corner, after repairs
+       on estimated wires.
+     - medium
+     - The partition upsizes a clock leaf driver whose pin is over 45 ps at
+       the slow corner after the tree; the top's ECO repairs slew on the
+       extracted wires.
+     - signoff clocks and electrical at both levels
+   * - R31
+     - The dump writer's zero fill for a segment without a dump could not be
+       reached from the candidate port.
+     - low
+     - An exhaustive run over every phase and every ``dopp`` value shows the
+       fourth dump's boundary by beat 8,951 at the latest, so the fill was
+       removed with its text.
+     - model/fill_reach.py (fails on a snapshot of 8,951 beats)

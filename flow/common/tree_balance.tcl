@@ -1,14 +1,16 @@
 # Branches of a clock onto one arrival: delay ahead of their roots
 
 # A branch root is an instance that TREE_BALANCE_ROOTS names (glob patterns) or a clock
-# gate. Each register and SRAM clock pin belongs to the first root above it, and those with
-# none above belong to the trunk, which takes no delay. A hardened partition's registers
-# arrive at its clock pin plus its view's clock tree paths. Each branch's arrivals span a
-# range at the slow corner, and we put the middle of every range on the latest one's (as
-# found in the first round), with TREE_BALANCE_BUFFER cells ahead of the early roots.
-# Where a root and a root above it are both early, the upper one goes first. Each stage
-# sets ::tree_balance_before and ::tree_balance_after, the commands around the
-# insertions: legalizing and, after global routing, routing the new nets.
+# gate. Each register and SRAM clock pin belongs to the first root above it, and those
+# with none above belong to the trunk, which takes no delay. A hardened partition's
+# registers arrive at its clock pin plus their own range inside it. Each branch's arrivals
+# span a range at the slow corner, and we put the middle of every range on the trunk's
+# middle, or on the latest branch's where the trunk clocks no register, with
+# TREE_BALANCE_BUFFER cells ahead of the early roots; a late root gives back a cell that
+# an earlier stage put ahead of it. Where a root and a root above it are both off, the
+# upper one goes first. Each stage sets ::tree_balance_before and ::tree_balance_after,
+# the commands around the edits: legalizing and, after global routing, routing the
+# changed nets.
 
 # The clock arrival helpers come with the constraints, which a later stage no longer sources
 if {[info commands ::clock_arrival::latencies] eq ""} {
@@ -131,9 +133,11 @@ proc ::balance_branches {label} {
       set low [expr {min($low, $first)}]
       set high [expr {max($high, $last)}]
     }
-    # The target stays that of the first round, so that rounding up a delay never lifts it
+    # The target is the trunk's registers where there are any, since they take no delay,
+    # else the latest branch. It stays that of the first round, so that rounding up a
+    # delay never lifts it.
     if {$round == 1} {
-      set target [tcl::mathfunc::max {*}[dict values $centers]]
+      set target [expr {[dict exists $centers ""] ? [dict get $centers ""] : [tcl::mathfunc::max {*}[dict values $centers]]}]
     }
     puts [format "Clock %s, round %d: %d branches, registers %.1f to %.1f ps, spread %.1f ps, target %.1f ps" \
       $label $round [dict size $branches] [expr {$low * 1e12}] [expr {$high * 1e12}] \
@@ -184,11 +188,35 @@ proc ::balance_branches {label} {
         lappend moves [list [$block findInst $root] $count $room]
       }
     }
-    if {![llength $moves] || $round > $::env(TREE_BALANCE_ROUNDS)} {
+
+    # A late branch gives back one delay cell of an earlier round, the upper root first
+    set removals {}
+    dict for {root center} $centers {
+      if {$root eq "" || $center - $target <= $tolerance + $step / 2} {
+        continue
+      }
+      set upper 0
+      foreach above [dict get $parents $root] {
+        if {[dict exists $centers $above] && [dict get $centers $above] - $target > $tolerance + $step / 2} {
+          set upper 1
+        }
+      }
+      set input [[::clock_input [$block findInst $root]] getNet]
+      foreach iterm [$input getITerms] {
+        if {!$upper && [$iterm isOutputSignal] && [string match clkbal_* [[$iterm getInst] getName]]} {
+          lappend removals [[$iterm getInst] getName]
+          puts [format "Clock %s: %.1f ps late, one delay less ahead of %s" $label [expr {($center - $target) * 1e12}] $root]
+        }
+      }
+    }
+    if {(![llength $moves] && ![llength $removals]) || $round > $::env(TREE_BALANCE_ROUNDS)} {
       break
     }
 
     eval $::tree_balance_before
+    if {[llength $removals]} {
+      remove_buffers {*}$removals
+    }
     foreach move $moves {
       lassign $move inst count room
       lassign [$inst getLocation] x y

@@ -1,0 +1,93 @@
+Power grid and clock as built
+=============================
+
+This note describes the supply grid and the clock of both levels as they are
+built by the flow, and every change made to them since the plan, with the run
+whose figures moved. Drop figures are the sign-off command's static drop on the
+virus workload, in percent of the 0.70 V of its typical-corner analysis. Skew
+is the spread of the registers' clock arrivals at the slow corner.
+
+Power grid
+----------
+
+The partition carries M1 and M2 rails under every row, M5 straps of 0.12 um
+and M6 straps of 0.288 um, a VDD and VSS pair every 5.4 um on each. Its M6
+straps are its supply pins, and its SRAMs get extra M5 straps every 2.16 um.
+
+The top repeats the partition's M1, M2, M5 and M6 in its own rows. Above
+them M7 straps of 0.544 um (the widest that M7 allows) run a pair every
+10.8 um over the top's logic, and M8 and M9 carry 2.0 um straps (the widest
+that M8 allows) with a pair every 6.25 um over the whole die. Over each
+partition the top lays its own M7 straps, a pair every 5.4 um counted from
+the partition's origin (VSS at 1.35 um, VDD at 4.05 um), and the V6 vias where
+they cross the partition's M6 pins are where the current enters it. The
+partition's own drop run takes its sources at exactly those crossings, 484 per
+net. Supply enters from a 50 um checkerboard of VDD and VSS bumps, each a 25 um
+pad that lands on four M9 straps of its net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - cause
+     - effect
+   * - M8 and M9 from 1.6 um straps every 12.5 um to 2.0 um straps every
+       6.25 um; partition M7 from every 10.8 um to every 5.4 um
+     - t15 dropped 1.93% on VDD and 2.04% on VSS against the top's 1.8%,
+       worst at the partitions' supply pins. The drop was the spread from
+       the bumps over the thin M8 and M9 (0.4 ohm a square in sign-off), and
+       the few M7 crossings into each partition.
+     - on t15's database and virus power: 0.97% VDD and 1.04% VSS
+       (before 1.93% and 2.04%)
+
+Clock
+-----
+
+The partition's tree is built by the tree builder from its clock pin. Its
+SRAMs are taken off before the tree and hung on a net two levels above the
+register leaves afterwards, so that they see about the registers' arrival.
+After the tree, delay cells ahead of the bank and shadow clock gates move the
+gated branches onto the free registers' arrival, and a leaf driver whose pin
+is over 45 ps at the slow corner is upsized.
+
+The top's clock enters at the north edge in the channel between ``u_corr1``
+and ``u_corr2``. A trunk of the largest clock buffer runs down that channel to
+a central driver in the spine under the partitions, and an H of equal arms
+(132 um, then 65 um) reaches the four columns of the die. At the end of each
+arm a tap drives the partition's clock pin, and a column driver beside it
+feeds taps at the middle of the column's registers in the south band and in
+the spine, the column's clock gates, and a buffer beside each SRAM's clock
+pin. The registers in the north channel have a tap off the trunk. The tree
+builder makes only the small trees below the taps. Every tap and clock gate is
+a branch root, and delay ahead of the roots puts the middle of each branch's
+arrivals on the latest branch's middle, after the tree on placement wires,
+after global routing on the routes, and in the ECO on the extracted wires.
+A partition's branch is its clock pin plus the range of clock tree paths in
+its timing view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - cause
+     - effect
+   * - top: designed trunk, H and taps with branch balancing, in place of
+       the stock tree with leaf delays to the 75th-percentile arrival
+     - t15 spread 196.5 ps across the hierarchy. The stock tree spread the
+       top's own registers over 152 ps, and the leaf delays were set on
+       placement estimates that routing missed by up to 90 ps.
+     - on t15's placement: 77 ps at the tree and after global routing,
+       which is the partition's own range
+   * - top: clock gates, SRAM buffers and the spine registers as branches
+       of their own
+     - gated trees came 200 ps before the free ones, an SRAM's wire on a
+       tree net made its registers late, and a spine register 100 um from
+       its column stretched that column's tree to 94 ps
+     - the core branches each within 15 to 40 ps
+   * - partition: gated branches balanced, leaf drivers upsized for slew
+     - r09 clocked the correlator cells 53 ps before the carrier wipe that
+       feeds them (setup -16.7 ps after routing), and r08 left one clock pin
+       at 66.0 ps against 60 ps at the typical corner
+     - see the partition's runs
