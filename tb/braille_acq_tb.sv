@@ -749,6 +749,7 @@ module braille_acq_tb;
         logic [15:0] rdata;
         real pulse_delay_ns [9] = '{1.0, 4.0, 7.0, 10.0, 13.0, 16.0, 19.0, 22.0, 25.0};
         string what;
+        longint deadline;
         load_case("basic", 1'b0);
 
         // Mid-traffic: a pass running, candidates queued, results waiting
@@ -818,6 +819,32 @@ module braille_acq_tb;
             core_reset(1'b1);
             core_cycles(40);
         end
+
+        // Core reset with a result waiting in the result slice of partition 2. The
+        // collector takes the slices in turn from partition 0 after a reset, so a pass of
+        // three leaves its turn at partition 3 and the next full pass is taken in the order
+        // 3, 0, 1, 2. Copies of one candidate finish in the same cycle, and the reset
+        // falls a cycle after the first result of the pass appears, while partition 2
+        // still waits about five cycles for its turn.
+        arm_capture(1'b0);
+        for (int i = 0; i < 3; i++)
+            queue_candidate(1'b0, 8, 32 * i);
+        finish_capture();
+        wait_results(2 * PASS_LIMIT);
+        for (int i = 0; i < 4; i++)
+            queue_candidate(1'b0, 9, 32 * i);
+        deadline = cycle + 2 * PASS_LIMIT;
+        do
+            @(negedge clk);
+        while (!res_valid && cycle < deadline);
+        if (!res_valid)
+            fail("timed out waiting for the first result of the full pass");
+        core_reset(1'b0);
+        core_cycles(4);
+        core_reset(1'b1);
+        core_cycles(40);
+        expect_reg(REG_STATUS, 16'h003f, 16'h0030, "after a core reset with results in the slices");
+        expect_reg(REG_RESULTS, 16'hffff, 16'h0000, "after a core reset with results in the slices");
 
         // Recapture and check
         arm_capture(1'b0);
