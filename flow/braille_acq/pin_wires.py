@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Abstract of a hardened block whose pins carry their own joining wire.
+"""Abstract of a hardened block whose pins carry the end of their own joining wire.
 
 Usage: pin_wires.py MERGED.lef EXACT.lef OUT.lef
 
 MERGED is write_abstract_lef's default output, EXACT the same block written with
 -bloat_factor 0. On each layer that holds signal pins, the merged obstructions are
-replaced by the exact shapes, and every exact shape that touches a pin, directly or
-through other touching shapes, joins that pin's port. Other layers keep the merged
-obstructions.
+replaced by the exact shapes, and the part of each exact shape that lies within
+REACH um of a pin joins that pin's port. The rest of the shape stays an obstruction:
+joined whole, a wire that runs deep into the block let the global router reach the
+pin in the block's middle.
 """
 import re
 import sys
@@ -66,6 +67,9 @@ def pin_rects(block):
     return rects
 
 
+REACH = 1.0
+
+
 def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
@@ -104,21 +108,29 @@ def main():
                     if touches(rect, exact_obs[layer][number]):
                         yield number
 
-    taken = {layer: {} for layer in pin_layers}
+    def clip(rect, box):
+        return (max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3]))
+
+    def subtract(rect, box):
+        """rect minus box, as up to four rectangles"""
+        if not touches(rect, box) or clip(rect, box)[0] >= clip(rect, box)[2] or clip(rect, box)[1] >= clip(rect, box)[3]:
+            return [rect]
+        x1, y1, x2, y2 = rect
+        bx1, by1, bx2, by2 = clip(rect, box)
+        pieces = [(x1, y1, x2, by1), (x1, by2, x2, y2), (x1, by1, bx1, by2), (bx2, by1, x2, by2)]
+        return [p for p in pieces if p[2] > p[0] and p[3] > p[1]]
+
+    remaining = {layer: {number: [rect] for number, rect in enumerate(exact_obs[layer])} for layer in pin_layers}
     joined = defaultdict(list)
     for name, block in signal_pins:
         for layer, rect in pin_rects(block):
-            todo = list(neighbours(layer, rect))
-            while todo:
-                number = todo.pop()
-                owner = taken[layer].get(number)
-                if owner == name:
+            box = (rect[0] - REACH, rect[1] - REACH, rect[2] + REACH, rect[3] + REACH)
+            for number in set(neighbours(layer, rect)):
+                part = clip(exact_obs[layer][number], box)
+                if part[2] <= part[0] or part[3] <= part[1]:
                     continue
-                if owner is not None:
-                    raise SystemExit(f"pin_wires: a shape on {layer} touches pins {owner} and {name}")
-                taken[layer][number] = name
-                joined[name].append((layer, exact_obs[layer][number]))
-                todo.extend(neighbours(layer, exact_obs[layer][number]))
+                joined[name].append((layer, part))
+                remaining[layer][number] = [piece for kept in remaining[layer][number] for piece in subtract(kept, box)]
 
     out = list(header)
     for name, block in pins:
@@ -129,20 +141,20 @@ def main():
             for layer in sorted({layer for layer, _ in extra}):
                 added.append(f"      LAYER {layer} ;\n")
                 for _, rect in sorted(r for r in extra if r[0] == layer):
-                    added.append("        RECT  %g %g %g %g ;\n" % rect)
+                    added.append("        RECT  %.3f %.3f %.3f %.3f ;\n" % rect)
             block = block[:end_port] + added + block[end_port:]
         out.extend(block)
 
     out.append("  OBS\n")
     for layer in list(obstructions) + [l for l in exact_obs if l not in obstructions]:
         if layer in pin_layers:
-            rects = [r for n, r in enumerate(exact_obs[layer]) if n not in taken[layer]]
+            rects = [piece for pieces in remaining[layer].values() for piece in pieces]
         else:
             rects = obstructions[layer]
         if not rects:
             continue
         out.append(f"    LAYER {layer} ;\n")
-        out.extend("     RECT  %g %g %g %g ;\n" % rect for rect in rects)
+        out.extend("     RECT  %.3f %.3f %.3f %.3f ;\n" % rect for rect in rects)
     out.append("  END\n")
     out.extend(trailer)
     with open(sys.argv[3], "w") as handle:
