@@ -128,7 +128,7 @@ module code_generator
 
     always_comb begin
         for (int k = 1; k <= 8; k++)
-            high_sum[k] = {3'b000, fraction_high} + {{10{lane_carry[k][1]}}, lane_carry[k]} + 12'(256 * k);
+            high_sum[k] = {3'b000, fraction_high} + 12'($signed(lane_carry[k])) + 12'(256 * k);
     end
 
     always_ff @(posedge clk) begin
