@@ -93,6 +93,11 @@ def select(points, name, bits):
                       and bits[0] <= int(m.group(1)) <= bits[1]]
             if not chosen and bits[0] == bits[1] == 0 and local in points:
                 chosen = [local]
+            if not chosen:
+                # A packed array of vectors: Yosys names a flop by its element, Verilator each
+                # bit by element and index
+                chosen = [bit for bit in points if (m := re.fullmatch(re.escape(local) + r"\[(\d+)\]\[\d+\]", bit))
+                          and bits[0] <= int(m.group(1)) <= bits[1]]
         if chosen:
             return local, chosen
     return None, []
