@@ -15,7 +15,7 @@ FORCE:
 # Stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so each stage reruns from the first one whose inputs changed by content.
-section = awk -v want=$(2) '/^\# (Design|Synthesis|Floorplan|Placement|CTS|Route)$$/ { name = $$2 } name == want' $(1)
+section = awk -v want=$(2) '/^\# (Design|Synthesis|Floorplan|Placement|CTS|Route|ECO)$$/ { name = $$2 } name == want' $(1)
 
 define stamp_rule
 $$($(1)_stamps)/$(2).sha: FORCE
@@ -148,13 +148,25 @@ timing-acq_corr:
 early-acq_corr: place-acq_corr
 	signoff run signoff/acq_corr.toml --early $(acq_corr_results)/3_place.odb
 
+# ECO on the routed partition against its extracted wires (flow/common/eco.tcl), in a
+# variant of its own; its final database, netlist, parasitics and GDS replace the flow's
+acq_corr_eco := $(acq_corr_work)/results/asap7/acq_corr/eco
+acq_corr_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(acq_corr_orfs))
+$(acq_corr_results)/6_eco.done: $(acq_corr_results)/6_final.gds flow/common/eco.tcl
+	mkdir -p $(acq_corr_eco) $(acq_corr_work)/logs/asap7/acq_corr/eco $(acq_corr_work)/reports/asap7/acq_corr/eco
+	cp $(addprefix $(acq_corr_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(acq_corr_eco)/
+	$(acq_corr_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(acq_corr_eco_orfs) do-6_report do-gds
+	cp $(addprefix $(acq_corr_eco)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds acq_corr_clock.txt) $(acq_corr_results)/
+	touch $@
+
 # Views of the routed partition for the top: LEF abstract and Liberty at each corner
 # Each corner is written in a session of its own, since with several loaded the fast view
 # takes the slow clock-to-output. The SDC leaves out set_driving_cell, which
 # write_timing_model would count into every arc of the clock port.
 acq_corr_views := $(acq_corr_work)/views
 .PHONY: abstract-acq_corr
-abstract-acq_corr: final-acq_corr
+abstract-acq_corr: $(acq_corr_results)/6_eco.done
 	cp $(acq_corr_results)/6_final.odb $(acq_corr_results)/6_views.odb
 	cp $(acq_corr_results)/6_final.spef $(acq_corr_results)/6_views.spef
 	grep -v set_driving_cell $(acq_corr_results)/6_final.sdc >$(acq_corr_results)/6_views.sdc

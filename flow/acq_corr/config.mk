@@ -81,3 +81,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/route_balance.tcl
 export POST_FINAL_REPORT_TCL = flow/common/final_corners.tcl
 # The registers' clock arrival for the top's tree, written beside the views
 export CLOCK_RANGE_FILE = acq_corr_clock.txt
+# ECO
+# The routed ECO holds the clock pins under 50 ps at the slow corner: in r10 the typical
+# corner read them as slow as the slow one (70.0 ps against 60 on three pins)
+export ECO_CLOCK_SLEW = 50
+export ECO_ROUTE_ITERATIONS = 20

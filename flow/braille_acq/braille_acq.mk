@@ -127,5 +127,5 @@ braille_acq_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(b
 eco-braille_acq: final-braille_acq
 	mkdir -p $(braille_acq_eco) build/flow/braille_acq/logs/asap7/braille_acq/eco build/flow/braille_acq/reports/asap7/braille_acq/eco
 	cp $(addprefix $(braille_acq_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_eco)/
-	$(braille_acq_eco_orfs) run RUN_SCRIPT=flow/braille_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(braille_acq_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(braille_acq_eco_orfs) do-6_report do-gds

@@ -91,3 +91,7 @@ export POST_GLOBAL_ROUTE_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/route_balance.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_FINAL_REPORT_TCL = $(BRAILLE_ACQ_FLOW)/upper_layers.tcl
 export POST_FINAL_REPORT_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/final_corners.tcl
+# ECO
+export TREE_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ECO_CLOCK_SLEW = 50
+export ECO_ROUTE_ITERATIONS = 8

@@ -1,5 +1,5 @@
-# ECO on the routed top: clock branches, slews, setup and hold against the extracted
-# wires, then an incremental route of the nets that changed
+# ECO on a routed level: clock branches and clock pin slews, slews, setup and hold
+# against the extracted wires, then an incremental route of the nets that changed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -51,6 +51,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 ::balance_branches eco
 
+# Clock pins: the leaf driver of a register pin over ECO_CLOCK_SLEW at the slow corner
+# takes the next larger clock buffer
+set sizes $::env(TREE_CLOCK_BUFFERS)
+set upsized {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [dict exists $upsized [[$iterm getInst] getName]]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$index >= 0 && $index + 1 < [llength $sizes]} {
+      puts [format "eco: %s at %.1f ps, %s from %s to %s" [get_full_name $pin] [get_property $pin slew_max] \
+        [$driver getName] [[$driver getMaster] getName] [lindex $sizes [expr {$index + 1}]]]
+      replace_cell [$driver getName] [lindex $sizes [expr {$index + 1}]]
+      dict set upsized [$driver getName] 1
+    }
+  }
+}
+
 # Slews first, with the partition's margins, then setup and hold with the flow's hold margin
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
@@ -85,7 +108,7 @@ dict for {name pins} $after {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
