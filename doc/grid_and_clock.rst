@@ -18,10 +18,10 @@ The top repeats the partition's M1, M2, M5 and M6 in its own rows. Above
 them M7 straps of 0.544 um (the widest that M7 allows) run a pair every
 10.8 um over the top's logic, and M8 and M9 carry 2.0 um straps (the widest
 that M8 allows) with a pair every 6.25 um over the whole die. Over each
-partition the top lays its own M7 straps, a pair every 5.4 um counted from
-the partition's origin (VSS at 1.35 um, VDD at 4.05 um), and the V6 vias where
+partition the top lays its own M7 straps, a pair every 10.8 um counted from
+the partition's origin (VSS at 2.7 um, VDD at 8.1 um), and the V6 vias where
 they cross the partition's M6 pins are where the current enters it. The
-partition's own drop run takes its sources at exactly those crossings, 484 per
+partition's own drop run takes its sources at exactly those crossings, 242 per
 net. Supply enters from a 50 um checkerboard of VDD and VSS bumps, each a 25 um
 pad that lands on four M9 straps of its net.
 
@@ -33,13 +33,17 @@ pad that lands on four M9 straps of its net.
      - cause
      - effect
    * - M8 and M9 from 1.6 um straps every 12.5 um to 2.0 um straps every
-       6.25 um; partition M7 from every 10.8 um to every 5.4 um
+       6.25 um
      - t15 dropped 1.93% on VDD and 2.04% on VSS against the top's 1.8%,
        worst at the partitions' supply pins. The drop was the spread from
-       the bumps over the thin M8 and M9 (0.4 ohm a square in sign-off), and
-       the few M7 crossings into each partition.
-     - on t15's database and virus power: 0.97% VDD and 1.04% VSS
-       (before 1.93% and 2.04%)
+       the bumps over the thin M8 and M9 (0.4 ohm a square in sign-off).
+     - t16: 1.16% VDD and 1.31% VSS; both levels at 1.25 times virus
+       power 1.99% and 2.15%
+   * - partition M7 every 5.4 um, tried and dropped
+     - it doubled the crossings into each partition (0.97% and 1.04% on
+       t15's database), but left too few M7 tracks for the top's nets across
+       the partitions
+     - global routing overflowed in the rehearsal p1
 
 Clock
 -----
@@ -79,7 +83,8 @@ its timing view.
        top's own registers over 152 ps, and the leaf delays were set on
        placement estimates that routing missed by up to 90 ps.
      - on t15's placement: 77 ps at the tree and after global routing,
-       which is the partition's own range
+       which was the partition's own range; t16 in flat timing: 89.4 ps
+       across the hierarchy (t15: 196.5 ps)
    * - top: clock gates, SRAM buffers and the spine registers as branches
        of their own
      - gated trees came 200 ps before the free ones, an SRAM's wire on a
@@ -90,4 +95,6 @@ its timing view.
      - r09 clocked the correlator cells 53 ps before the carrier wipe that
        feeds them (setup -16.7 ps after routing), and r08 left one clock pin
        at 66.0 ps against 60 ps at the typical corner
-     - see the partition's runs
+     - r10 after its ECO: registers within 255.8 to 306.5 ps in the flow,
+       50.6 ps in the top's flat timing (r08: 64.3 ps); one clock pin still
+       0.8 ps over its limit

@@ -11,8 +11,8 @@ the north edge, and the supply comes only from bumps over the whole
 outline.
 
 The Braille-ACQ interface gives what the ports do cycle by cycle. The
-positions and figures here come from the routed top t15 and the partition
-run r08.
+positions and figures here come from the routed top t16 and the partition
+run r10.
 
 South edge
 ----------
@@ -70,8 +70,8 @@ Supply
 ------
 
 The supply pins are the block's M9 straps, which run south to north over
-the whole outline. They are 1.6 um wide and repeat every 12.5 um for each
-net, with VSS 6.25 um east of VDD. Supply enters only from a bump array
+the whole outline. They are 2.0 um wide and repeat every 6.25 um for each
+net, with VSS 3.125 um east of VDD. Supply enters only from a bump array
 of 11 columns by 5 rows at a 50 um pitch, centered on the outline, with
 the first bump at (17.03, 33.515) um and the last at (517.03, 233.515) um.
 VDD and VSS alternate like a checkerboard, VDD where the column and row
@@ -85,15 +85,15 @@ drop was computed with them and with nothing else.
 The kit's typical supply is 0.70 V, and timing is signed off at 0.63 V at
 the slow corner and 0.77 V at the fast one. The power virus (all four
 partitions correlating while a capture writes a beat every cycle) takes
-159.5 mW at the typical corner, 29.3 mW of it in each partition. Static
-drop at that power is shared as 0.6% for the partition and 1.8% for the
-top, so that the sum at 1.25 times virus power stays within 3%.
+29.4 mW in each partition at the typical corner. Static drop at virus power
+is shared as 0.6% for the partition and 1.8% for the top, so that the sum at
+1.25 times virus power stays within 3%.
 
 =====  =========  ============  ==============  ====================================
 rail   partition  top           sum x 1.25      where the top's worst point is
 =====  =========  ============  ==============  ====================================
-VDD    0.440%     1.933%        2.97% (passes)  middle of ``u_corr1``, 13.5 mV
-VSS    0.424%     2.042%        3.08% (fails)   middle of ``u_corr2``, 14.3 mV
+VDD    0.432%     1.157%        1.99% (passes)  supply pins of ``u_corr2``, 8.1 mV
+VSS    0.406%     1.311%        2.15% (passes)  supply pins of ``u_corr1``, 9.2 mV
 =====  =========  ============  ==============  ====================================
 
 The percentages are of the 0.70 V that the IR runs used, and ``make
@@ -239,20 +239,18 @@ Known limits and estimates
   layout, so the chip's DRC and LVS can't see inside them.
 - The kit has one extraction rule set, so the three SPEF files are the
   same extraction.
-- The top is not signed off (the sign-off pending list). At t15, setup is
-  -56.6 ps at the slow corner on 48 endpoints, hold -28.9 ps at the fast
-  corner on 37, the clock spread across the hierarchy 196.5 ps against
-  100, the top's static drop 1.93% and 2.04% against 1.8%, with 46 router
-  markers at the partitions' north pins and 1,512 wells without a tap
-  reported in ``u_corr3``'s footprint.
-- The views in build/handoff come from t15 and r08, which were routed from
-  RTL before commits 9e51c52, ea1bfeb and 5dae04d. Among other changes,
-  these add register slices on the partitions' job and result handshakes
-  and one register stage on the core reset, so the core ports enter and
-  leave reset one ``clk`` cycle later than in the t15 netlist. The ports
-  and pins stay the same.
+- The top is not signed off (the sign-off pending list). At t16, setup is
+  met in every mode and corner, one endpoint misses hold by 4.8 ps at the
+  fast corner, 17 pins exceed the slew limit at the slow corner and 14
+  clock pins at the typical corner, 160 router markers stand at the
+  partitions' pins, and one VSS short into ``u_corr1`` is open. The clock
+  spreads 89.4 ps across the hierarchy, within its 100 ps.
+- The views in build/handoff must be built again (``make handoff``) from
+  t16 and r10. Views built before them come from t15 and r08, whose RTL
+  predates the register slices and reset stages, so their core ports leave
+  reset one ``clk`` cycle earlier. The ports and pins stay the same.
 - The IR runs use the typical corner at 0.70 V. The same drop in mV is
-  3.29% (VDD) and 3.43% (VSS) of 0.63 V at 1.25 times virus power.
+  2.21% (VDD) and 2.38% (VSS) of 0.63 V at 1.25 times virus power.
 - No mode times the scan capture cycle (``scan_en`` 0 with ``test_mode``
   1), so capture at 1 GHz is not covered.
 - The top's timing reads each partition through its Liberty view. Flat

@@ -409,8 +409,8 @@ pad. The grid has these straps, each layer in VDD and VSS pairs:
 layer    level      straps
 =======  =========  ============================================================
 M9, M8   top        2.0 um, a pair every 6.25 um over the whole die
-M7       top        0.544 um, a pair every 10.8 um over the top's logic and
-                    every 5.4 um over each partition
+M7       top        0.544 um, a pair every 10.8 um, over each partition
+                    counted from its origin
 M6       both       0.288 um, a pair every 5.4 um, the partition's supply pins
 M5       both       0.12 um, a pair every 5.4 um, and every 2.16 um over the
                     partition's SRAMs
@@ -418,8 +418,8 @@ M1, M2   both       rails under every row
 =======  =========  ============================================================
 
 2.0 um is the widest strap that M8 allows, and 0.544 um the widest on M7.
-Over the partitions the top's M7 straps are twice as dense as over its own
-logic, which doubles the points where the current enters a partition.
+M7 over the partitions stays at 10.8 um, because the top's nets cross the
+partitions on M7, and twice as dense it left them too few tracks.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times virus
 power is 2.4% at virus power. Interleaved bumps leave each VDD bump about
@@ -431,16 +431,15 @@ The top's drop ends at the vias from its M7 straps down to the partition's
 M6 straps, and the partition's run must not treat its whole M6 strap as an
 ideal source, or the drop along M6 between two M7 straps is counted at
 neither level. So the partition's IR run takes its sources only at the
-points where the top's M7 straps cross its M6 straps, 484 per net. The top
-lays those M7 straps from each partition's origin (VSS at 1.35 um and VDD at
-4.05 um, then every 5.4 um), so both floorplans agree on the crossings.
+points where the top's M7 straps cross its M6 straps, 242 per net. The top
+lays those M7 straps from each partition's origin (VSS at 2.7 um and VDD at
+8.1 um, then every 10.8 um), so both floorplans agree on the crossings.
 
-With those sources the partition drops 0.44% on VDD (r08). The first top
-grid, with 1.6 um M8 and M9 straps every 12.5 um and M7 every 10.8 um over
-the partitions too, dropped 1.93% on VDD and 2.04% on VSS in t15, worst over
-``u_corr1`` and ``u_corr2``. On t15's database and virus power the grid
-above drops 0.97% and 1.04%. The change and its cause are in *Power grid and
-clock as built*, section Power grid.
+With those sources the partition drops 0.43% on VDD and 0.41% on VSS
+(r10). The first top grid, with 1.6 um M8 and M9 straps every 12.5 um,
+dropped 1.93% on VDD and 2.04% on VSS in t15, worst over ``u_corr1`` and
+``u_corr2``. The grid above drops 1.16% and 1.31% in t16. The change and its
+cause are in *Power grid and clock as built*, section Power grid.
 
 The macros are taken at 3.0 mW (256x256), 1.2 mW (256x32) and 0.8 mW
 (128x64) for IR analysis. The power virus is the bench run

@@ -26,6 +26,10 @@ r07   3945eb8     clock tree     +77.5      0          +10.0      --        --  
 r07   3945eb8     final          +28.4      0          +6.7       0         0      7,195 (50,853 cells)
 r08   e902743     clock tree     +90.0      0          +8.6       --        --     --
 r08   e902743     final          +20.0      0          +6.0       0         0      7,231 (48,702 at synthesis)
+r09   c504c1c     final          -16.7      -0.031     +3.2       0         0      --
+r10   9ed8cb6     clock tree     +75.3      0          +10.0      --        --     --
+r10   9ed8cb6     final          +26.4      0          +7.4       0         0      7,288 (48,670 at synthesis)
+r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -41,6 +45,10 @@ Records
   and the first full sign-off run.
 - r08_frozen_rtl.rst: the partition on the frozen RTL with an input hold margin and slew margin
   in the repairs: hold and slews close at sign-off; the RTL proof and one clock pin stay open.
+- r09_after_freeze.rst: the RTL changed for the proof; setup misses by 16.7 ps where the tree
+  clocks a gated correlator cell 53 ps before the free register that feeds it.
+- r10_gated_branches.rst: gated branches balanced and a routed ECO: setup and hold met, the RTL
+  proof passes, and one clock pin stays 0.8 ps over its limit at sign-off.
 
 Runs of braille_acq
 ===================
@@ -75,6 +83,13 @@ t15   105c3ea     clock tree     +0.3       0          +19.8      --        --  
 t15   105c3ea     global route   +5.5       0          +20.2      0%        --     --
 t15   105c3ea     final          -56.6      -0.64      -28.9      0%        46     --
 t15   a18fee8     ECO, final     -118.3     -0.22      +11.3      --        46     --
+tr1   00fce02     global route   +2.5       0          +20.0      0%        --     --
+p1    00fce02     global route   --         --         --         53 tiles  --     --
+p2    bdb343b     global route   --         --         --         72 tiles  --     --
+p3    1c48c72     global route   +9.4       0          +20.0      0%        --     --
+t16   1c48c72     clock tree     -17.2      -0.02      +19.2      --        --     --
+t16   1c48c72     global route   +2.7       0          +17.5      0%        --     --
+t16   1c48c72     final          +13.7      0          -8.5       0%        160    --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
@@ -101,6 +116,10 @@ marker count.
 - t15_first_routed_top.rst: the top routed to GDS and through its first
   full sign-off and flat timing; the misses that the ECO and the next runs
   must close.
+- t16_clock_structure.rst: a trial of the designed clock and the grid on
+  t15's databases (tr1), three rehearsals of the new RTL on r09's views
+  (p1 to p3, two of which overflowed over the partitions), and t16 on r10's
+  views with its ECO and sign-off.
 
 Power virus
 ===========

@@ -66,3 +66,77 @@ the pin, and a north pin whose wire runs 40 um into the partition let the
 global router reach it over the partition's middle, where only M7 is open.
 Only the 1 um of wire nearest the pin now joins it, and the third rehearsal
 routed with no overflow.
+
+t16
+---
+
+``make final-braille_acq`` ran from synthesis on 8 threads in 106 minutes,
+with the partition's runs sharing the machine; detailed routing took 78 of
+them and stopped after its eight passes at 160 markers. The clock balance at
+the slow corner, now on r10's own register range (255.8 to 306.5 ps after
+its ECO; 265.3 to 321.9 ps when t16 was built)::
+
+    Clock cts, round 1: 31 branches, ... target 526.2 ps
+    Clock cts, round 4: 31 branches, registers 495.8 to 553.7 ps, spread 57.9 ps
+    Clock grt, round 1: 31 branches, registers 495.2 to 580.1 ps, spread 84.8 ps
+    Clock grt, round 3: 31 branches, registers 509.8 to 577.8 ps, spread 68.0 ps
+
+Global routing had no overflow. The flow's final timing::
+
+    final slow: setup 13.7, hold -3.8
+    final fast: setup 262.6, hold -8.5
+
+The routed ECO (flow/common/eco.tcl) was started on this database. It
+balanced the branches on the extracted wires (66.2 ps before), upsized three
+clock leaf drivers and added 152 hold buffers, and was stopped for time in
+its incremental route. t16 was signed off without it, with the partition's
+views after r10's ECO and the bump sources of t16's grid.
+
+Sign-off (``signoff run signoff/braille_acq.toml --record``), the lines that
+do not pass::
+
+    OPEN  electrical   10 of 19 items passed
+            fail slew/func/SS: 17 pins over; worst u_replay_reader.rep_data[24]$_DFF_P_/SI 0.4295 ns (at most 0.32)
+    OPEN  slack        57 of 63 items passed
+            fail hold/func/FF: -0.004834 ns (at least 0), cand_valid to u_candidate_queue.arrived$_SDFF_PP0_/D; 1 of 7892 endpoints miss
+    FAIL  clocks       21 of 24 items passed
+            fail slew/func/TT: 126.79 ps (at most 60), u_snap_bist/slice_bad[12]$_DFF_P_/CLK; 14 of 2896 pins over
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VSS to the inside of u_corr1
+    OPEN  routing      5 of 6 items passed
+            fail rules/Lef58EolKeepOut/M5: 160 ... clk_tap_0_net and inst:u_corr0 at 72.240 137.974 um, ...
+    ERROR ir           0 of 2 items passed
+            error drop/VDD: power.sources: ['M9', 24.035, 23.515] lies on no wire of VDD
+
+Setup passes in every mode and corner, as do crossings, equivalence, the RTL
+proof, gate-level runs with BIST, coverage, mutants and the wells. The drop
+check stopped because signoff/braille_acq.bumps.toml still held t15's strap
+points. With the sources of t16's grid (``make bumps-braille_acq``), the
+power and drop checks run alone (``--only power,ir``)::
+
+    drop/VDD 1.157 % (at most 1.8), 8.1 mV at u_corr2 (332.052, 195.567)
+    drop/VSS 1.3114 % (at most 1.8), 9.18 mV at u_corr1 (202.164, 195.183)
+
+``make total-drop`` on r10's and this report: 1.99% on VDD and 2.15% on VSS at
+1.25 times virus power, against 3%.
+
+Flat timing of t16 with the four partitions (``make flat-timing
+TOP_VARIANT=base``)::
+
+    FLAT FAIL at 6_final: 0 of 6 sessions pass, setup +13.7 ps (bist slow), hold -26.3 ps (shift slow),
+        skew 89.4 ps (bist slow), in a partition 50.6 ps (u_corr3, bist slow)
+
+===============================  ==========  ==========
+                                 t15         t16
+===============================  ==========  ==========
+setup at sign-off (ps)           -56.6       met
+hold at sign-off (ps)            -28.9       -4.8
+flat setup / hold (ps)           -80.7/-33.0 +13.7/-26.3
+clock spread, hierarchy (ps)     196.5       89.4
+static drop VDD / VSS            1.93/2.04%  1.16/1.31%
+router markers                   46          160
+untied n-wells                   1,512       0
+===============================  ==========  ==========
+
+Not done: the ECO's route, and so a sign-off of the ECO variant; the cause of
+the VSS short into ``u_corr1``.
