@@ -126,17 +126,17 @@ TOP_VARIANT=base``)::
     FLAT FAIL at 6_final: 0 of 6 sessions pass, setup +13.7 ps (bist slow), hold -26.3 ps (shift slow),
         skew 89.4 ps (bist slow), in a partition 50.6 ps (u_corr3, bist slow)
 
-===============================  ==========  ==========
-                                 t15         t16
-===============================  ==========  ==========
-setup at sign-off (ps)           -56.6       met
-hold at sign-off (ps)            -28.9       -4.8
-flat setup / hold (ps)           -80.7/-33.0 +13.7/-26.3
-clock spread, hierarchy (ps)     196.5       89.4
-static drop VDD / VSS            1.93/2.04%  1.16/1.31%
-router markers                   46          160
-untied n-wells                   1,512       0
-===============================  ==========  ==========
+===============================  ===============  ===============
+                                 t15              t16
+===============================  ===============  ===============
+setup at sign-off (ps)           -56.6            met
+hold at sign-off (ps)            -28.9            -4.8
+flat setup / hold (ps)           -80.7 / -33.0    +13.7 / -26.3
+clock spread, hierarchy (ps)     196.5            89.4
+static drop VDD / VSS            1.93 / 2.04%     1.16 / 1.31%
+router markers                   46               160
+untied n-wells                   1,512            0
+===============================  ===============  ===============
 
 Not done: the ECO's route, and so a sign-off of the ECO variant; the cause of
 the VSS short into ``u_corr1``.
