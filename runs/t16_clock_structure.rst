@@ -140,3 +140,11 @@ untied n-wells                   1,512            0
 
 Not done: the ECO's route, and so a sign-off of the ECO variant; the cause of
 the VSS short into ``u_corr1``.
+
+The run's verdict line::
+
+    SIGNOFF FAIL braille_acq (not signed off): 22 passed; failed: ir, lvs, clocks; open: routing, slack, electrical, levels
+
+It read signoff/pending at its start, before the rows for this run's clock
+and LVS misses were written and with the old rows for drop and wells; DRC
+passes on the windows it drew (2,296 s).
