@@ -181,17 +181,17 @@ abstract-acq_corr: $(acq_corr_results)/6_eco.done
 # CI entry: model, bench and mutants at both levels, the partition through
 # placement with its checks, and the early sign-off checks of both levels
 ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-acq_corr ci-braille_acq
-.PHONY: ci $(ci_steps)
+.PHONY: ci ci-steps $(ci_steps)
 
-# Every step runs, and the last line counts them for CI
+# pytest runs each step as a test (tests/ci/test_steps.py), all of them whatever
+# fails; its summary and then the line "ci: N passed, N failed" close the output
 ci:
-	@passed=0; failed=0; \
-	for step in $(ci_steps); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p build/ci
+	@python3 -m pytest -s -v -p no:cacheprovider --junitxml=build/ci/steps.xml tests/ci/test_steps.py; \
+	status=$$?; python3 tools/ci_count.py build/ci/steps.xml && test $$status -eq 0
+
+ci-steps:
+	@echo $(ci_steps)
 
 ci-model:
 	python3 model/check_model.py

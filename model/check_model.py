@@ -256,7 +256,7 @@ def main():
     check_basic()
     check_edges()
     check_vectors(args.cases)
-    print(f"{len(failures)} failures in {time.perf_counter() - start:.1f} s")
+    print(f"model check: {len(failures)} mismatches, {time.perf_counter() - start:.1f} s")
     sys.exit(1 if failures else 0)
 
 
