@@ -148,14 +148,17 @@ timing-acq_corr:
 early-acq_corr: place-acq_corr
 	signoff run signoff/acq_corr.toml --early $(acq_corr_results)/3_place.odb
 
-# ECO on the routed partition against its extracted wires (flow/common/eco.tcl), in a
-# variant of its own; its final database, netlist, parasitics and GDS replace the flow's
+# ECO on the routed partition against sign-off's extraction of its wires
+# (flow/common/eco.tcl), in a variant of its own; its final database, netlist,
+# parasitics and GDS replace the flow's
 acq_corr_eco := $(acq_corr_work)/results/asap7/acq_corr/eco
 acq_corr_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(acq_corr_orfs))
+acq_corr_eco_spef := build/signoff/acq_corr_eco_input
 $(acq_corr_results)/6_eco.done: $(acq_corr_results)/6_final.gds flow/common/eco.tcl
 	mkdir -p $(acq_corr_eco) $(acq_corr_work)/logs/asap7/acq_corr/eco $(acq_corr_work)/reports/asap7/acq_corr/eco
+	signoff run signoff/acq_corr.toml --only parasitics -j $(NUM_CORES) --out $(acq_corr_eco_spef)
 	cp $(addprefix $(acq_corr_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(acq_corr_eco)/
-	$(acq_corr_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SPEF_DIR=$(abspath $(acq_corr_eco_spef))/parasitics $(acq_corr_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(acq_corr_eco_orfs) do-6_report do-gds
 	cp $(addprefix $(acq_corr_eco)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds acq_corr_clock.txt) $(acq_corr_results)/
 	touch $@

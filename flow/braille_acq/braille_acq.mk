@@ -43,7 +43,7 @@ $(braille_acq_prelim_views)/acq_corr_slow.lib:
 
 # The top's LEF of the partition, from the database that its views come from
 braille_acq_lef_source = $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),$(braille_acq_corr_base)/6_final.odb,$(braille_acq_corr_results)/$(braille_acq_corr_stem).odb)
-$(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/partition_lef.tcl flow/braille_acq/pin_wires.py
+$(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/partition_lef.tcl flow/braille_acq/abstract_lef.py
 	mkdir -p $(@D)
 	LEF_ODB=$(braille_acq_lef_source) LEF_OUT=$@ openroad -no_init -exit flow/braille_acq/partition_lef.tcl
 
@@ -119,13 +119,16 @@ prelim-views-acq_corr:
 	done
 	cp $(braille_acq_corr_results)/acq_corr.lef $(braille_acq_corr_results)/acq_corr_*.lib $(braille_acq_prelim_views)/
 
-# ECO on the routed top, in a variant of its own: repairs against the extracted wires,
-# an incremental route of the changed nets, then the final report and GDS
+# ECO on the routed top, in a variant of its own: repairs against sign-off's extraction
+# of the wires, an incremental route of the changed nets, then the final report and GDS
 braille_acq_eco := build/flow/braille_acq/results/asap7/braille_acq/eco
 braille_acq_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(braille_acq_orfs))
+braille_acq_eco_spef := build/signoff/braille_acq_eco_input
 .PHONY: eco-braille_acq
 eco-braille_acq: final-braille_acq
 	mkdir -p $(braille_acq_eco) build/flow/braille_acq/logs/asap7/braille_acq/eco build/flow/braille_acq/reports/asap7/braille_acq/eco
+	signoff run signoff/braille_acq.toml --only parasitics -j $(NUM_CORES) -D corr_views=$(braille_acq_views) \
+		-D top=$(braille_acq_results) --out $(braille_acq_eco_spef)
 	cp $(addprefix $(braille_acq_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_eco)/
-	$(braille_acq_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SPEF_DIR=$(abspath $(braille_acq_eco_spef))/parasitics $(braille_acq_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(braille_acq_eco_orfs) do-6_report do-gds

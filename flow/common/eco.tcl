@@ -5,11 +5,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# Timing from the extracted wires, each corner read on its own
+# Timing from the extracted wires, each corner read on its own: sign-off's own
+# extraction of this database where ECO_SPEF_DIR names its parasitics folder (SS.spef
+# for the slow corner, FF.spef for the fast one), else the flow's. On t16 the flow's
+# wires showed three clock pins over 50 ps at the slow corner, and sign-off, with its
+# via resistances, fourteen over 60 ps at the typical one.
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF typ TT} $corner].spef
+    if {![file exists $spef]} {
+      error "eco: no sign-off parasitics $spef"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+    puts "eco: $corner corner from $spef"
+  } else {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
@@ -51,15 +66,70 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 ::balance_branches eco
 
-# Clock pins: the leaf driver of a register pin over ECO_CLOCK_SLEW at the slow corner
-# takes the next larger clock buffer
+# Clock pins over ECO_CLOCK_SLEW at the slow corner. A register far from its leaf
+# driver (r10: one flop 24 um from the other eight sinks of its leaf, at 60.8 ps at
+# the typical corner behind the largest buffer) moves to the nearest leaf of the same
+# clock root, where that leaf's driver is less than half as far. The others' leaf
+# driver takes the next larger clock buffer.
+proc ::leaf_root {name} {
+  if {[regexp {^clknet_(?:leaf_[0-9]+|[0-9]+_[0-9]+__leaf)_(.+)$} $name -> root]} {
+    return $root
+  }
+  return ""
+}
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  set root [::leaf_root [$net getName]]
+  set driver [::net_driver $net]
+  if {$root ne "" && $driver ne ""} {
+    dict lappend leaves $root $net
+  }
+}
+proc ::distance {a b} {
+  lassign [[$a getInst] getLocation] ax ay
+  lassign [[$b getInst] getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 set sizes $::env(TREE_CLOCK_BUFFERS)
 set upsized {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
     continue
   }
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  set root [::leaf_root [$net getName]]
+  set driver [::net_driver $net]
+  if {$root ne "" && $driver ne ""} {
+    set here [::distance $sink $driver]
+    set best ""
+    foreach other [dict get $leaves $root] {
+      if {$other eq $net} {
+        continue
+      }
+      set far [::distance $sink [::net_driver $other]]
+      if {$far * 2 < $here && ($best eq "" || $far < $best_far)} {
+        set best $other
+        set best_far $far
+      }
+    }
+    if {$best ne ""} {
+      puts [format "eco: %s at %.1f ps, %.1f um from its leaf driver, moves to %s at %.1f um" [get_full_name $pin] \
+        [get_property $pin slew_max] [expr {$here / 1000.0}] [$best getName] [expr {$best_far / 1000.0}]]
+      $sink disconnect
+      $sink connect $best
+      continue
+    }
+  }
+  foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] || [dict exists $upsized [[$iterm getInst] getName]]} {
       continue
     }
