@@ -186,12 +186,12 @@ abstract-acq_corr: $(acq_corr_results)/6_eco.done
 ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-acq_corr ci-braille_acq
 .PHONY: ci ci-steps $(ci_steps)
 
-# pytest runs each step as a test (tests/ci/test_steps.py), all of them whatever
+# pytest runs each step as a test (.ci/test_steps.py), all of them whatever
 # fails; its summary and then the line "ci: N passed, N failed" close the output
 ci:
 	@mkdir -p build/ci
-	@python3 -m pytest -s -v -p no:cacheprovider --junitxml=build/ci/steps.xml tests/ci/test_steps.py; \
-	status=$$?; python3 tools/ci_count.py build/ci/steps.xml && test $$status -eq 0
+	@python3 -m pytest -s -v -p no:cacheprovider --junitxml=build/ci/steps.xml .ci/test_steps.py; \
+	status=$$?; python3 .ci/ci_count.py build/ci/steps.xml && test $$status -eq 0
 
 ci-steps:
 	@echo $(ci_steps)
