@@ -55,6 +55,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLAT_STAGE ?= 6_final
 FLAT_JOBS ?= 3
 FLAT_SDC_DIR ?= constraints/braille_acq
+# The top's sign-off run, whose effective SDCs name the port budgets' reference registers
+FLAT_REFERENCE ?= build/signoff/braille_acq/timing
 flat_out := build/checks/flat/$(FLAT_STAGE)
 flat_partition := build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)
 flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)
@@ -105,5 +107,6 @@ $(flat_logs): $(flat_out)/%.log:
 		FLAT_LIBERTY='$(flat_liberty_$(word 2,$(subst _, ,$*)))' FLAT_SDC=$(FLAT_SDC_DIR)/$(word 1,$(subst _, ,$*)).sdc \
 		FLAT_NETLISTS='$(flat_partition)/6_final.v $(flat_top_netlist)' FLAT_TOP=braille_acq FLAT_TOP_SPEF='$(flat_top_spef)' \
 		FLAT_PARTITION=acq_corr FLAT_INSTANCES='u_corr0 u_corr1 u_corr2 u_corr3' FLAT_PARTITION_SPEF=$(flat_partition)/6_final.spef \
+		FLAT_REFERENCE=$(FLAT_REFERENCE) \
 		sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl >$@ 2>&1; \
 		grep -E '^$(subst _, ,$*): (FAIL|PASS|TRIAL)' $@ || echo "$(subst _, ,$*): FAIL sta stopped, see $@"

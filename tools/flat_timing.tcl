@@ -70,6 +70,23 @@ proc annotate {} {
 }
 annotate
 
+# Port budgets count from the reference registers that sign-off's run of the top chose
+# in this mode and corner (its effective SDC). The mean arrival of every register in the
+# flat netlist is mostly the partitions', up to 60 ps earlier than the top's own.
+set effective $::env(FLAT_REFERENCE)/$mode/[dict get {slow SS fast FF} $corner]/effective.sdc
+if {![file isfile $effective]} { fail "no sign-off SDC $effective for the port references" }
+set handle [open $effective]
+set text [read $handle]
+close $handle
+foreach clock {clk ring_clk} {
+  set pattern [string map [list CLOCK $clock] {set_input_delay [^\n]*-clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\n\}]+)\}\]}]
+  if {![regexp $pattern $text -> pin]} {
+    fail "no reference pin of $clock in $effective"
+  }
+  set ::port_reference($clock) $pin
+  puts "$mode $corner: ports of $clock count from $pin"
+}
+
 # Constraints of the mode, with the built clock tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -25,10 +25,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival. In shift the core clock runs ten
-# times slower, and the core ports keep the same share of the cycle.
+# times slower, and the core ports keep the same share of the cycle. Flat timing
+# of the whole hierarchy names the reference registers that the top's own
+# analysis chose, since the partitions' registers would move the mean.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+if {[info exists ::port_reference(clk)] && [info exists ::port_reference(ring_clk)]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
+    set ring_outside [list -clock ring_clk -reference_pin [get_pins $::port_reference(ring_clk)]]
+} else {
+    set outside [at_mean_arrival clk]
+    set ring_outside [at_mean_arrival ring_clk]
+}
 set share [expr {$clk_period / 1000.0}]
 
 # Sample port
