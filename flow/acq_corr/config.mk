@@ -85,4 +85,6 @@ export CLOCK_RANGE_FILE = acq_corr_clock.txt
 # The routed ECO holds the clock pins under 50 ps at the slow corner: in r10 the typical
 # corner read them as slow as the slow one (70.0 ps against 60 on three pins)
 export ECO_CLOCK_SLEW = 50
+# A sink further than this (um) from its leaf driver moves to a nearer leaf or gets its own
+export ECO_CLOCK_REACH = 30
 export ECO_ROUTE_ITERATIONS = 20

@@ -94,4 +94,6 @@ export POST_FINAL_REPORT_TCL = $(BRAILLE_ACQ_ROOT)/flow/common/final_corners.tcl
 # ECO
 export TREE_CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ECO_CLOCK_SLEW = 50
+# A sink further than this (um) from its leaf driver moves to a nearer leaf or gets its own
+export ECO_CLOCK_REACH = 30
 export ECO_ROUTE_ITERATIONS = 8

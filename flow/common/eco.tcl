@@ -38,6 +38,36 @@ source $::env(TREE_BALANCE_TCL)
 set ::tree_balance_before {}
 set ::tree_balance_after {}
 
+# Instances in a box, from a grid of 10 um bins
+proc ::eco_insts_in {x1 y1 x2 y2} {
+  if {![info exists ::eco_bins]} {
+    set ::eco_bins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set box [$inst getBBox]
+      for {set bx [expr {[$box xMin] / 10000}]} {$bx <= [$box xMax] / 10000} {incr bx} {
+        for {set by [expr {[$box yMin] / 10000}]} {$by <= [$box yMax] / 10000} {incr by} {
+          dict lappend ::eco_bins $bx,$by $inst
+        }
+      }
+    }
+  }
+  set found {}
+  for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
+    for {set by [expr {$y1 / 10000}]} {$by <= $y2 / 10000} {incr by} {
+      if {![dict exists $::eco_bins $bx,$by]} {
+        continue
+      }
+      foreach inst [dict get $::eco_bins $bx,$by] {
+        set box [$inst getBBox]
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          dict set found $inst 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # Nets and their pins before the edits, so that each changed net gets its wires again
 proc ::net_pins {} {
   set pins {}
@@ -100,6 +130,7 @@ proc ::distance {a b} {
 }
 set sizes $::env(TREE_CLOCK_BUFFERS)
 set upsized {}
+set far_sinks {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
     continue
@@ -128,6 +159,10 @@ foreach pin [sta::all_registers -clock_pins] {
       $sink connect $best
       continue
     }
+    if {$here > $::env(ECO_CLOCK_REACH) * 1000} {
+      dict lappend far_sinks $net $sink
+      continue
+    }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] || [dict exists $upsized [[$iterm getInst] getName]]} {
@@ -142,6 +177,54 @@ foreach pin [sta::all_registers -clock_pins] {
       dict set upsized [$driver getName] 1
     }
   }
+}
+
+# Sinks further than ECO_CLOCK_REACH from their leaf driver with no nearer leaf (t16: five
+# BIST flops 66 um from theirs, at 126.8 ps at the typical corner) get a leaf of their
+# own: a copy of the driver at their centre, on the same input net, takes them and the
+# leaf's other sinks within 10 um of them
+set split 0
+dict for {net sinks} $far_sinks {
+  set driver [[::net_driver $net] getInst]
+  set group {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach sink $sinks {
+      if {[::distance $iterm $sink] <= 10000} {
+        lappend group $iterm
+        break
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] clksplit_$split]
+  $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $copy setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block clksplit_net_$split]
+  $leaf setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      odb::dbITerm_connect [$copy findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      odb::dbITerm_connect [$copy findITerm [[$iterm getMTerm] getName]] $leaf
+    }
+  }
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts [format "eco: %d sinks of %s, up to %.1f um from %s, take a leaf of their own (clksplit_%d)" \
+    [llength $group] [$net getName] [expr {[tcl::mathfunc::max {*}[lmap sink $sinks {::distance $sink [::net_driver $net]}]] / 1000.0}] \
+    [$driver getName] $split]
+  incr split
 }
 
 # Slews first, with the partition's margins, then setup and hold with the flow's hold margin
@@ -176,10 +259,52 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets to route again"
+
+# Nets of the cells beside a new, resized or moved one lose their wires too: their pins'
+# access can change, and the router otherwise stops on a pin without an access point
+# (DRT-1231, t16's first top ECO, on u_code_multiply.lower[9]/SE beside a hold buffer)
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
+    lappend moved [$inst getBBox]
+  }
+}
+set reach_x 1000
+set reach_y 300
+set beside 0
+foreach box $moved {
+  set x1 [expr {[$box xMin] - $reach_x}]
+  set y1 [expr {[$box yMin] - $reach_y}]
+  set x2 [expr {[$box xMax] + $reach_x}]
+  set y2 [expr {[$box yMax] + $reach_y}]
+  foreach inst [::eco_insts_in $x1 $y1 $x2 $y2] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr beside
+    }
+  }
+}
+puts "eco: [llength $moved] cells new or changed, $beside nets beside them route again"
 global_route -end_incremental
 
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+# Should the router still stop on a pin without an access point, every signal net
+# loses its wires and is routed again on its guides
+if {[catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
+      -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt} message]} {
+  puts "eco: detailed route stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
