@@ -30,6 +30,7 @@ r09   c504c1c     final          -16.7      -0.031     +3.2       0         0   
 r10   9ed8cb6     clock tree     +75.3      0          +10.0      --        --     --
 r10   9ed8cb6     final          +26.4      0          +7.4       0         0      7,288 (48,670 at synthesis)
 r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
+r11   2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -49,6 +50,8 @@ Records
   clocks a gated correlator cell 53 ps before the free register that feeds it.
 - r10_gated_branches.rst: gated branches balanced and a routed ECO: setup and hold met, the RTL
   proof passes, and one clock pin stays 0.8 ps over its limit at sign-off.
+- r11_far_sink.rst: the ECO moves a clock sink far from its leaf to a nearer leaf; the
+  partition's sign-off run gives SIGNOFF PASS.
 
 Runs of braille_acq
 ===================
