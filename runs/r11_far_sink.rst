@@ -37,16 +37,16 @@ Sign-off of the routed database::
     PASS  drc          3 of 3 items passed
     SIGNOFF PASS acq_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-========================  ==========  ==========
-                          r10 ECO     r11
-========================  ==========  ==========
-setup, SS (ps)            +24.9       +25.8
-hold, FF (ps)             +6.7        +9.1
-worst clock pin, TT (ps)  60.8        24.3
-IR drop VDD, VSS          0.43, 0.41% 0.43, 0.41%
-power, virus (mW)         29.4        29.4
-verdict                   OPEN        PASS
-========================  ==========  ==========
+========================  ============  ============
+                          r10 ECO       r11
+========================  ============  ============
+setup, SS (ps)            +24.9         +25.8
+hold, FF (ps)             +6.7          +9.1
+worst clock pin, TT (ps)  60.8          24.3
+IR drop, VDD and VSS      0.43%, 0.41%  0.43%, 0.41%
+power, virus (mW)         29.4          29.4
+verdict                   OPEN          PASS
+========================  ============  ============
 
 The first run with the new ECO stopped on its pending row for the clock pin,
 which no longer failed, and the row was removed before the run above.
