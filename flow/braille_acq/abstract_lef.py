@@ -2,7 +2,7 @@
 """Abstract of a hardened block for the top: every routing layer of the block closed
 to the top, except a clearance around each signal pin.
 
-Usage: abstract_lef.py STOCK.lef OUT.lef
+Usage: abstract_lef.py STOCK.lef OUT.lef LAYER=WIDTH ...
 
 STOCK is write_abstract_lef's output. Its pins are kept. Its obstructions follow the
 block's own shapes, so the top's grid and router could use every gap between them:
@@ -14,6 +14,11 @@ clearance around each pin (CLEAR_SIDE beside it, CLEAR_END beyond its inner end,
 enough for the end-of-line rule of a wire that ends on the pin), and, on the layer
 of the supply pins, the supply pins themselves. Layers the block does not route on
 (its implant layers) keep the stock obstructions.
+
+Each obstruction carries the layer's minimum width as its DESIGNRULEWIDTH. Taken as
+wide metal, it asked 0.072 um of M5 spacing from a wire on a pin, and t17's route
+ended with 462 such markers at the south pins; the block's own shapes there are
+minimum-width wires, and its wide straps keep 0.3 um from its edges.
 """
 import re
 import sys
@@ -117,8 +122,9 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__)
+    widths = dict(arg.split("=") for arg in sys.argv[3:])
     lines = read(sys.argv[1])
     header, pins, obstructions, trailer = split_macro(lines)
     size = [SIZE.match(line) for line in header if SIZE.match(line)]
@@ -169,8 +175,10 @@ def main():
     counts = {}
     for layer, rect_lines in obstructions.items():
         if ROUTING.match(layer):
+            if layer not in widths:
+                raise SystemExit(f"abstract_lef: no minimum width given for {layer}")
             rects = complement(box, holes.get(layer, []))
-            out.append(f"    LAYER {layer} ;\n")
+            out.append(f"    LAYER {layer} DESIGNRULEWIDTH {widths[layer]} ;\n")
             out.extend("     RECT  %.3f %.3f %.3f %.3f ;\n" % rect for rect in rects)
             counts[layer] = len(rects)
         elif rect_lines:
