@@ -274,11 +274,16 @@ and the run that covers it.
    * - R27
      - 46 router markers (M5 end-of-line keep-outs) at the partitions' north
        pins: the top's LEF of the partition wrote each pin's own joining
-       wire as an obstruction.
+       wire as an obstruction. With the pins' first 1 um joined (t16), 160
+       markers stood at the joins.
      - medium
-     - The LEF takes the exact shapes on the pin layer, and each shape that
-       touches a pin joins that pin.
-     - signoff routing of t16
+     - The top's LEF closes every routing layer of the partition with one
+       obstruction at the layer's minimum width (DESIGNRULEWIDTH), less a
+       clearance around each signal pin on M5 and the M6 landing above it
+       (flow/braille_acq/abstract_lef.py). Without the design rule width,
+       t17 ended with 462 wide-metal spacing markers beside the pins.
+     - signoff routing of the top (t18); a routing trial of the partition
+       alone with that LEF ends with no marker at its pins
    * - R28
      - The top's wells check found 1,512 n-wells untied inside the four
        partitions. It counts only the tap masters that the top places, and
@@ -301,8 +306,11 @@ and the run that covers it.
      - medium
      - The partition upsizes a clock leaf driver whose pin is over 45 ps at
        the slow corner after the tree; the top's ECO repairs slew on the
-       extracted wires.
-     - signoff clocks and electrical at both levels
+       extracted wires. The ECO moves a clock pin far from its leaf driver to
+       a nearer leaf of the same root, or gives a group of far pins a leaf of
+       their own (t16: 14 BIST flops 68 to 107 um from their leaf drivers).
+     - signoff clocks of r11 (PASS, worst 24.3 ps); signoff clocks and
+       electrical of the top after its ECO
    * - R31
      - The dump writer's zero fill for a segment without a dump could not be
        reached from the candidate port.
@@ -311,3 +319,23 @@ and the run that covers it.
        fourth dump's boundary by beat 8,951 at the latest, so the fill was
        removed with its text.
      - model/fill_reach.py (fails on a snapshot of 8,951 beats)
+   * - R32
+     - One short from VSS into ``u_corr1`` (t16). The top's LEF held the
+       partition's own shapes as obstructions, so the top's M5 and M6 supply
+       straps ran inside the partitions between its wires, and the
+       partition's ECO moved a wire into one such gap after the LEF was
+       written.
+     - high
+     - The LEF of R27, which closes the partition's routing layers to the
+       top. No top shape below M7 lies inside a partition, except the vias on
+       its M6 supply pins.
+     - signoff lvs of the top (t17 and later)
+   * - R33
+     - Flat timing read hold at -20.1 ps on ``cand_valid`` where the top's
+       sign-off read -4.8 ps. The port budgets count from the mean clock
+       arrival, and in the flat netlist that mean is mostly the partitions'
+       registers.
+     - low
+     - Flat timing takes the reference registers that the top's sign-off
+       run chose for each mode and corner.
+     - own ``flat-timing``; it fails when that run's SDC is missing

@@ -44,6 +44,14 @@ pad that lands on four M9 straps of its net.
        t15's database), but left too few M7 tracks for the top's nets across
        the partitions
      - global routing overflowed in the rehearsal p1
+   * - no top M5 or M6 over the partitions
+     - the top's LEF of the partition held only its own shapes as
+       obstructions, so the top's M5 and M6 straps filled the gaps between
+       them, and one touched a partition wire that the partition's ECO had
+       moved (t16, a short from VSS into ``u_corr1``)
+     - the LEF closes the partition's routing layers to the top; inside
+       each partition the top keeps only its M7 straps and the 242 V6 vias
+       a net onto the M6 pins (t17)
 
 Clock
 -----
@@ -98,3 +106,10 @@ its timing view.
      - r10 after its ECO: registers within 255.8 to 306.5 ps in the flow,
        50.6 ps in the top's flat timing (r08: 64.3 ps); one clock pin still
        0.8 ps over its limit
+   * - both levels: far clock pins in the ECO
+     - a flop 26 um from its leaf's other sinks in the partition (60.8 ps),
+       and 14 BIST flops of the top 68 to 107 um from their column leaf
+       drivers (73 to 127 ps at the typical corner, t16)
+     - the ECO moves such a pin to a nearer leaf of the same root, or gives
+       the group a copy of its leaf driver at their centre; r11's worst
+       clock pin is 24.3 ps
