@@ -93,6 +93,9 @@ p3    1c48c72     global route   +9.4       0          +20.0      0%        --  
 t16   1c48c72     clock tree     -17.2      -0.02      +19.2      --        --     --
 t16   1c48c72     global route   +2.7       0          +17.5      0%        --     --
 t16   1c48c72     final          +13.7      0          -8.5       0%        160    --
+t17   dcc3869     global route   +1.9       0          +19.9      0%        --     --
+t17   dcc3869     final          -25.2      -0.07      +6.5       0%        462    --
+t18   ec43125     global route   +1.9       0          +19.9      0%        --     --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
@@ -123,6 +126,8 @@ marker count.
   t15's databases (tr1), three rehearsals of the new RTL on r09's views
   (p1 to p3, two of which overflowed over the partitions), and t16 on r10's
   views with its ECO and sign-off.
+- t17_partition_abstract.rst: the partition's LEF closes its routing layers to the top, which
+  removes the cause of t16's VSS short; its obstructions then need the layer's minimum width.
 
 Power virus
 ===========
