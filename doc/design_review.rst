@@ -329,7 +329,7 @@ and the run that covers it.
      - The LEF of R27, which closes the partition's routing layers to the
        top. No top shape below M7 lies inside a partition, except the vias on
        its M6 supply pins.
-     - signoff lvs of the top (t17 and later)
+     - signoff lvs of t17: no short, no open
    * - R33
      - Flat timing read hold at -20.1 ps on ``cand_valid`` where the top's
        sign-off read -4.8 ps. The port budgets count from the mean clock

@@ -28,7 +28,14 @@ the partition alone found no access point for ``clk`` with less than 0.2 um
 on M6 (DRT-0073). The script stops if a clearance above the pin layer meets
 a shape of the block, and it stopped so on a block with a shape planted
 there. After the floorplan of t17, ``u_corr1`` holds only the top's M7 to
-M9 straps and 242 V6 vias on each net.
+M9 straps and 242 V6 vias on each net, and the sign-off command's LVS of
+t17's routed database finds no short::
+
+    pass shorts 0 shorts
+    pass opens 0 of 22316 nets open
+    fail pending/* nothing fails under the pending row braille_acq:lvs: remove the row
+
+The row was removed.
 
 Route
 -----
