@@ -65,3 +65,31 @@ none after. t18 runs the top again with it.
 The final report of t17 read setup -25.2 ps at the slow corner (TNS -71 ps),
 on ``u_acq_regs.address[1]`` into ``u_snapshot_writer.capturing``, and hold
 +6.5 ps at the fast corner.
+
+Routed ECO
+----------
+
+The ECO ran on t17's routed database in a variant of its own (eco17), timed
+against the sign-off command's extraction of that database (``signoff run
+--only parasitics``, 86 s). It balanced the clock branches again, moved or
+split the far clock pins, and repaired slew, setup and hold::
+
+    eco before, slow: setup -25.2, hold 4.6
+    eco before, fast: setup 223.6, hold 6.5
+    Clock eco, round 1: 31 branches, registers 462.0 to 544.2 ps, spread 82.2 ps, target 531.2 ps
+    Clock eco, round 3: 31 branches, registers 496.3 to 578.4 ps, spread 82.2 ps, target 531.2 ps
+    eco: u_snap_bist/slice_bad[3]$_DFF_P_/CLK at 133.4 ps, 49.8 um from its leaf driver, moves to clknet_leaf_0_clk_column_1_net at 10.5 um
+    eco: 10 sinks of clknet_2_3__leaf_u_snapshot_writer.g_lane\[1\]..., up to 67.7 um from ..., take a leaf of their own (clksplit_1)
+    [INFO RSZ-0038] Inserted 20 buffers in 37 nets.
+    [INFO RSZ-0032] Inserted 249 hold buffers.
+    eco: 340 cells new or changed, 3388 nets beside them route again
+    eco after, slow (placement estimates on the new nets): setup 7.9, hold 28.0
+    eco after, fast (placement estimates on the new nets): setup 223.6, hold 20.0
+
+The balance did not narrow the spread. Each round delayed every branch but
+the latest by about 17 ps, and the latest moved as much, so the registers
+ended 34 ps later with the same 82.2 ps. Setup came back from the later
+capture clock and one resized cell. The route of the changed nets and their
+neighbours took nine passes and about 85 minutes on five threads beside
+t18's route (6,026, 997, 759, 479, 465, then 462 markers), and the 462 left
+are t17's own markers at the partitions' pins.
