@@ -86,10 +86,11 @@ split the far clock pins, and repaired slew, setup and hold::
     eco after, slow (placement estimates on the new nets): setup 7.9, hold 28.0
     eco after, fast (placement estimates on the new nets): setup 223.6, hold 20.0
 
-The balance did not narrow the spread. Each round delayed every branch but
-the latest by about 17 ps, and the latest moved as much, so the registers
-ended 34 ps later with the same 82.2 ps. Setup came back from the later
+The balance did not narrow the spread. Each round moved the earliest and
+the latest registers alike, by about 17 ps, so the registers ended 34 ps
+later with the same 82.2 ps; why the latest branch moves too is not
+understood yet. Setup came back from the later
 capture clock and one resized cell. The route of the changed nets and their
-neighbours took nine passes and about 85 minutes on five threads beside
+neighbours took nine passes and about 80 minutes on five threads beside
 t18's route (6,026, 997, 759, 479, 465, then 462 markers), and the 462 left
 are t17's own markers at the partitions' pins.
