@@ -60,7 +60,19 @@ there are minimum-width wires, and its 0.12 um straps keep 0.3 um from its
 edges, so the LEF now gives each obstruction the layer's minimum width as
 its DESIGNRULEWIDTH (ec43125). A routing trial of the partition alone, one
 net from each pin to the die's edge, ended with 144 such markers before and
-none after. t18 runs the top again with it.
+none after.
+
+t18 is the top again with that LEF. Its placement, tree and global route are
+t17's to the last figure, since the design rule width changes nothing
+before detailed routing. Its detailed route ended clean, the first at the
+top with no marker, in 66 minutes on eight threads beside t17's ECO::
+
+    [INFO DRT-0199]   Number of violations = 7652.
+    [INFO DRT-0199]   Number of violations = 1086.
+    [INFO DRT-0199]   Number of violations = 833.
+    [INFO DRT-0199]   Number of violations = 90.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
 
 The final report of t17 read setup -25.2 ps at the slow corner (TNS -71 ps),
 on ``u_acq_regs.address[1]`` into ``u_snapshot_writer.capturing``, and hold
