@@ -72,6 +72,8 @@ top with no marker, in 66 minutes on eight threads beside t17's ECO::
     [INFO DRT-0199]   Number of violations = 833.
     [INFO DRT-0199]   Number of violations = 90.
     [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
     [INFO DRT-0199]   Number of violations = 0.
 
 The final report of t17 read setup -25.2 ps at the slow corner (TNS -71 ps),
