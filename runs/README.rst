@@ -95,6 +95,7 @@ t16   1c48c72     global route   +2.7       0          +17.5      0%        --  
 t16   1c48c72     final          +13.7      0          -8.5       0%        160    --
 t17   dcc3869     global route   +1.9       0          +19.9      0%        --     --
 t17   dcc3869     final          -25.2      -0.07      +6.5       0%        462    --
+t17   dcc3869     ECO, final     -36.0      -0.12      +13.2      --        462    --
 t18   ec43125     global route   +1.9       0          +19.9      0%        --     --
 t18   ec43125     detailed rt.   --         --         --         --        0      --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================

@@ -108,3 +108,33 @@ capture clock and one resized cell. The route of the changed nets and their
 neighbours took nine passes and about 80 minutes on five threads beside
 t18's route (6,026, 997, 759, 479, 465, then 462 markers), and the 462 left
 are t17's own markers at the partitions' pins.
+
+The final report after the ECO's route::
+
+    final slow: setup -36.0, hold 28.5
+    final fast: setup 212.3, hold 13.2
+
+Setup is worse than before the ECO (-25.2 ps), on the same path,
+``u_acq_regs.address[1]`` into ``u_snapshot_writer.capturing``: the ECO saw
+it met on placement estimates for the new and rerouted nets, and the route
+of 4,000 nets then lengthened it. Hold is met at both corners.
+
+Checks on the ECO's database
+----------------------------
+
+The own checks of the top pass on it (check-top with the channels, pin
+order and routing layers; SLVT 0%; scan shift through all 38 chains, the
+partitions simulated whole). Flat timing with r11's netlist and SPEF, port
+budgets counted from the reference registers of the sign-off run below::
+
+    func fast: PASS setup +212.8 ps, TNS 0.0 ps, hold +5.9 ps, ... skew 77.5 ps, in a partition 44.4 ps (u_corr0)
+    func slow: FAIL setup -199.4 ps, TNS -51141.0 ps, hold +19.5 ps, failing endpoints 1100 setup and 0 hold, skew 93.1 ps, in a partition 64.0 ps (u_corr1)
+    FLAT FAIL at 6_final: 4 of 6 sessions pass, setup -199.4 ps (bist slow), hold +5.9 ps (bist fast), skew 93.1 ps (bist slow), in a partition 64.0 ps (u_corr1, bist slow)
+
+Hold and skew are met. The setup misses lie inside the partitions, worst
+``u_corr2/g_bin[0].u_wipe.sum_i[17]`` into
+``g_delay[11].u_cell.tree_i[4]``, with a data path of 1,090 ps and slews of
+170 to 230 ps on loads of 18 to 32 fF, where the partition's own sign-off
+meets its paths by 25.8 ps and t16's flat run on r10 met setup. The cause is
+not found yet; the flow's SPEF of r11 and its netlist come from the same
+database.
