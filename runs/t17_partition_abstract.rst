@@ -131,10 +131,17 @@ budgets counted from the reference registers of the sign-off run below::
     func slow: FAIL setup -199.4 ps, TNS -51141.0 ps, hold +19.5 ps, failing endpoints 1100 setup and 0 hold, skew 93.1 ps, in a partition 64.0 ps (u_corr1)
     FLAT FAIL at 6_final: 4 of 6 sessions pass, setup -199.4 ps (bist slow), hold +5.9 ps (bist fast), skew 93.1 ps (bist slow), in a partition 64.0 ps (u_corr1, bist slow)
 
-Hold and skew are met. The setup misses lie inside the partitions, worst
-``u_corr2/g_bin[0].u_wipe.sum_i[17]`` into
-``g_delay[11].u_cell.tree_i[4]``, with a data path of 1,090 ps and slews of
-170 to 230 ps on loads of 18 to 32 fF, where the partition's own sign-off
-meets its paths by 25.8 ps and t16's flat run on r10 met setup. The cause is
-not found yet; the flow's SPEF of r11 and its netlist come from the same
-database.
+The setup misses lay inside the partitions, worst
+``u_corr2/g_bin[0].u_wipe.sum_i[17]`` into ``g_delay[11].u_cell.tree_i[4]``,
+with slews of 170 to 230 ps on loads of 18 to 32 fF, where the partition's
+own sign-off meets its paths by 25.8 ps. The flat script read every SPEF a
+second time after the SDC, and the second reading roughly doubled the
+partitions' net loads (net3285 of the partition: 15.2 fF of wire in
+its SPEF, 36.2 fF of load in the flat path). Read once, before the SDC::
+
+    func slow: FAIL setup -36.0 ps, TNS -118.2 ps, hold +22.9 ps, failing endpoints 4 setup and 0 hold, skew 66.6 ps, in a partition 50.5 ps (u_corr3)
+    func fast: PASS setup +212.8 ps, TNS 0.0 ps, hold +9.1 ps, failing endpoints 0 setup and 0 hold, skew 71.8 ps, in a partition 33.4 ps (u_corr1)
+    FLAT FAIL at 6_final: 4 of 6 sessions pass, setup -36.0 ps (bist slow), hold +9.1 ps (bist fast), skew 71.8 ps (bist fast), in a partition 50.5 ps (u_corr3, bist slow)
+
+The four setup misses are the top's path above, as the flow's own report
+shows it. t16's flat figures were read with the double reading.

@@ -56,19 +56,17 @@ foreach instance $instances {
   if {![llength [get_cells -quiet $instance/*]]} { fail "$instance is not linked to the netlist of $partition" }
 }
 
-# Parasitics go in before the SDC, so that its port budgets count from the mean arrival
-# with wires, and again after it, since a load set later is timed wrongly until then.
-proc annotate {} {
-  if {$::top_spef ne ""} {
-    read_spef $::top_spef
-  }
-  if {$::partition_spef ne ""} {
-    foreach instance $::instances {
-      read_spef -path $instance $::partition_spef
-    }
+# Parasitics go in once, before the SDC. Read a second time after it, the partitions'
+# nets carried about twice their load: on t17 a partition path read -199.4 ps that reads
+# +25.8 ps alone, and the top's worst path matched the flow only with one reading.
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+if {$partition_spef ne ""} {
+  foreach instance $instances {
+    read_spef -path $instance $partition_spef
   }
 }
-annotate
 
 # Port budgets count from the reference registers that sign-off's run of the top chose
 # in this mode and corner (its effective SDC). The mean arrival of every register in the
@@ -91,7 +89,6 @@ foreach clock {clk ring_clk} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-annotate
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the
 # registers behind the gates would go unclocked. We hold SE at 0 instead, which times the
