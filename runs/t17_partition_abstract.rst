@@ -145,3 +145,34 @@ its SPEF, 36.2 fF of load in the flat path). Read once, before the SDC::
 
 The four setup misses are the top's path above, as the flow's own report
 shows it. t16's flat figures were read with the double reading.
+
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run`` on the eco17 variant, with --record::
+
+    OPEN  routing      5 of 6 items passed
+            rules/Metal_Spacing/M5 | 462 ... clk_tap_0_net and inst:u_corr0 at 72.216 136.932 um ...
+    OPEN  slack        61 of 63 items passed
+            setup/func/SS | -0.03601 ns, u_acq_regs.address[1]$_DFF_P_/QN to u_snapshot_writer.capturing$_SDFFE_PP0P_/D; 4 of 7902 endpoints miss
+    OPEN  clocks       21 of 24 items passed
+            slew/func/TT | 72.208 ps (at most 60), u_snapshot_writer.g_lane[0].lane[30]$_DFF_P_/CLK; 9 of 2896 pins over
+    OPEN  electrical   10 of 19 items passed
+            slew/func/SS | 5 pins over; worst _20410_/B 0.5496 ns (at most 0.32), hold7830/A 0.4598 ns
+    PASS  lvs, drc, ir (1.157% VDD, 1.349% VSS at 161.56 mW), levels (acq_corr PASS), gatesim, rtl, equiv, crossings
+    SIGNOFF OPEN braille_acq (not signed off): 25 passed; open: routing, slack, clocks, electrical
+
+=============================  ==============  ==================
+                               t16             t17 after its ECO
+=============================  ==============  ==================
+setup, SS (ps)                 +13.7           -36.0 (4 ends)
+hold, FF (ps)                  -4.8            +13.2
+clock pins over 60 ps at TT    14 (126.8 ps)   9 (72.2 ps)
+slews over 320 ps at SS        17 (430 ps)     5 (550 ps)
+router markers                 160             462 (0 in t18)
+LVS                            1 short         clean
+IR, VDD and VSS                1.16%, 1.31%    1.16%, 1.35%
+=============================  ==============  ==================
+
+Both levels at 1.25 times virus power (``make total-drop``): 1.99% on VDD
+and 2.20% on VSS, against 3%.
