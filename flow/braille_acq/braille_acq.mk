@@ -47,10 +47,10 @@ $(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/part
 	mkdir -p $(@D)
 	LEF_ODB=$(braille_acq_lef_source) LEF_OUT=$@ openroad -no_init -exit flow/braille_acq/partition_lef.tcl
 
-# The top runs on four threads unless told otherwise, with the partition views chosen above.
+# The top runs on eight threads unless told otherwise, with the partition views chosen above.
 # Detailed routing stops after eight passes: in t15 the last 46 markers, at the partitions'
 # north pins, stayed from the fifth pass on, and each further pass took three minutes.
-BRAILLE_ACQ_CORES ?= 4
+BRAILLE_ACQ_CORES ?= 8
 braille_acq_orfs := $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(BRAILLE_ACQ_CORES),$(braille_acq_orfs)) \
 	DETAILED_ROUTE_END_ITERATION=8 \
 	ACQ_CORR_VIEWS=$(abspath $(braille_acq_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef)) \

@@ -49,7 +49,7 @@ module acq_regs (
     logic        access;
     logic        write;
     logic [7:0]  address;
-    logic        arm_bit;
+    logic        arm_command;
     logic        arm_request;
     logic        arm_allowed;
     logic        arm_refused;
@@ -94,10 +94,13 @@ module acq_regs (
     end
 
     // Request capture
-    // The ring's request word goes straight into these registers, and only
-    // their clock is gated, so that the crossing meets no gate that a core
-    // path also uses. Hold buffers on a shared gate would eat into the
-    // crossing's 1 ns bound.
+    // The ring's request word goes into these registers, and only their clock
+    // is gated, so that the crossing meets no gate that a core path also uses.
+    // Hold buffers on a shared gate would eat into the crossing's 1 ns bound.
+    // The arm command is decoded ahead of its register, on the held request
+    // word, so that the arm below is two registers here and the snapshot
+    // writer's state: decoded after the register, the address and the arm
+    // rule made one path that crossed the die three times (t18).
     clock_gate u_capture_gate (
         .clk          (clk),
         .enable       (capture),
@@ -108,11 +111,11 @@ module acq_regs (
     always_ff @(posedge capture_clk) begin
         write <= req_write;
         address <= req_addr;
-        arm_bit <= req_wdata[0];
+        arm_command <= req_write && req_addr == ADDR_CMD && req_wdata[0];
     end
 
     // Arm rule
-    assign arm_request = access && write && address == ADDR_CMD && arm_bit;
+    assign arm_request = access && arm_command;
     assign arm_allowed = !capturing && (!snap_valid || pending == '0);
     assign arm = arm_request && arm_allowed;
 
