@@ -97,3 +97,8 @@ export ECO_CLOCK_SLEW = 50
 # A sink further than this (um) from its leaf driver moves to a nearer leaf or gets its own
 export ECO_CLOCK_REACH = 30
 export ECO_ROUTE_ITERATIONS = 8
+# Balancing the branches again left the top's spread where it was (t17's ECO: 82.2 ps,
+# set inside one branch) and moved every branch later, so the ECO leaves it out
+export ECO_BALANCE = 0
+# Setup margin (ps) for the route of the nets that the ECO changes
+export ECO_SETUP_MARGIN = 15

@@ -26,6 +26,12 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 }
+# The resizer times every net that it leaves alone on these wires, and a net that it
+# changes on the placement estimate. Without this it used wire load models, that is no
+# wires at all: t17's ECO began its setup repair at -0.1 ps where the extraction read
+# -25.2 ps, and ended at -36.0 ps. The global router's estimate would need global routes,
+# which a routed database no longer has (RSZ-0074 in a trial on t18).
+est::set_parasitics_src placement
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   puts "eco before, $corner: setup [sta::format_time [sta::worst_slack_scene $scene max] 1],\
@@ -94,7 +100,12 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-::balance_branches eco
+# The branches again, where the level asks for it (ECO_BALANCE). In t17's ECO three
+# rounds moved every branch of the top by 17 ps each and left the spread at 82.2 ps, which
+# the registers inside one branch set, so the top leaves it out.
+if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
+  ::balance_branches eco
+}
 
 # Clock pins over ECO_CLOCK_SLEW at the slow corner. A register far from its leaf
 # driver (r10: one flop 24 um from the other eight sinks of its leaf, at 60.8 ps at
@@ -139,10 +150,13 @@ foreach pin [sta::all_registers -clock_pins] {
   set net [$sink getNet]
   set root [::leaf_root [$net getName]]
   set driver [::net_driver $net]
-  if {$root ne "" && $driver ne ""} {
+  # A leaf whose name gives no root (t17: clknet_2_3_0_u_snapshot_writer..., ten sinks 61
+  # to 72 um from their driver, 72.2 ps at the typical corner after an upsize) can still
+  # give its far sinks a leaf of their own
+  if {$driver ne ""} {
     set here [::distance $sink $driver]
     set best ""
-    foreach other [dict get $leaves $root] {
+    foreach other [expr {$root ne "" ? [dict get $leaves $root] : {}}] {
       if {$other eq $net} {
         continue
       }
@@ -159,7 +173,8 @@ foreach pin [sta::all_registers -clock_pins] {
       $sink connect $best
       continue
     }
-    if {$here > $::env(ECO_CLOCK_REACH) * 1000} {
+    # Only a buffer is copied, never a clock gate
+    if {$here > $::env(ECO_CLOCK_REACH) * 1000 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       dict lappend far_sinks $net $sink
       continue
     }
@@ -228,8 +243,20 @@ dict for {net sinks} $far_sinks {
 }
 
 # Slews first, with the partition's margins, then setup and hold with the flow's hold margin
+# The setup margin (ECO_SETUP_MARGIN, ps) allows for the route of the changed nets.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  puts "eco repaired, $corner (the placement estimate on changed nets): setup\
+    [sta::format_time [sta::worst_slack_scene $scene max] 1], hold [sta::format_time [sta::worst_slack_scene $scene min] 1]"
+}
+report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  puts "eco: dry run, the repairs are not placed, routed or written"
+  exit
+}
 
 # Only new and resized cells move
 set fixed {}
