@@ -36,7 +36,7 @@ $(1)_config := flow/$(1)/config.mk
 $(1)_work := build/flow/$(1)
 $(1)_results := $$($(1)_work)/results/asap7/$(1)/$(FLOW_VARIANT)
 $(1)_stamps := $$($(1)_work)/stamps/$(FLOW_VARIANT)
-$(1)_orfs := $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_orfs := $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_config) WORK_HOME=$$($(1)_work) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)'
 
@@ -227,18 +227,20 @@ include tools/checks.mk
 
 # Sign-off of every level from the committed files: the partition to GDS and its views,
 # the top on those views to GDS, the command at each level, then the own checks on the
-# final databases. It takes hours, so CI leaves it out.
+# final databases. It takes hours, so CI leaves it out. With make -j2 the partition's
+# sign-off runs beside the top's flow; everything else runs one step at a time, since
+# ORFS's own steps (each -j1 above) must run in order.
 .PHONY: signoff signoff-acq_corr signoff-braille_acq
 signoff: signoff-acq_corr signoff-braille_acq
-	$(MAKE) --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco
-	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=base
-	$(MAKE) --no-print-directory total-drop
+	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco
+	$(MAKE) -j1 --no-print-directory flat-timing FLAT_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=base
+	$(MAKE) -j1 --no-print-directory total-drop
 
 signoff-acq_corr: abstract-acq_corr
 	signoff run signoff/acq_corr.toml -j $(NUM_CORES)
 
 # The top is signed off after its ECO on the routed database
 signoff-braille_acq: abstract-acq_corr
-	$(MAKE) --no-print-directory eco-braille_acq
+	$(MAKE) -j1 --no-print-directory eco-braille_acq
 	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views) -D top=$(braille_acq_eco)
 -include tools/release.mk

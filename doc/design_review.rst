@@ -339,3 +339,29 @@ and the run that covers it.
      - Flat timing takes the reference registers that the top's sign-off
        run chose for each mode and corner.
      - own ``flat-timing``; it fails when that run's SDC is missing
+   * - R34
+     - The routed ECO repaired setup, hold and slew on wire load models (the
+       resizer's warning EST-0027): it read the extracted parasitics for its
+       own report, but the resizer had no parasitics source. t17's ECO began
+       its setup repair at -0.1 ps where the extraction read -25.2 ps, and
+       its route ended at -36.0 ps.
+     - high
+     - The ECO sets the resizer's parasitics source after reading sign-off's
+       extraction: nets that it leaves alone keep their extracted wires, and
+       a net that it changes gets the placement estimate. A setup margin
+       (15 ps at the top) allows for the route of the changed nets.
+     - ECO trial on t18 (its log prints the slack before and after the
+       repairs); signoff slack of the top after its ECO
+   * - R35
+     - The top's worst path after routing (t17, t18: -25.3 ps) ran from
+       ``u_acq_regs.address[1]`` through the arm rule into
+       ``u_snapshot_writer.capturing`` and crossed the die three times
+       (north, centre, north, centre), since the address decode and the
+       snapshot writer's state met in one cone.
+     - medium
+     - The arm command is decoded ahead of its capture register, from the
+       held request word, so that the arm is two registers in the register
+       block ANDed with the snapshot writer's state. The function is cycle
+       for cycle the same.
+     - signoff bench (15 of 15, cycles_per_four 10,242) and mutants (30 of
+       30, 20 of 20); signoff slack of the top

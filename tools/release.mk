@@ -19,7 +19,7 @@ HANDOFF_CORES ?= 4
 handoff := build/handoff
 handoff_corners := slow typ fast
 handoff_modes := func shift bist
-handoff_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=$(handoff)/work/$(1) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	ACQ_CORR_VIEWS=$(abspath $(acq_corr_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
 handoff_results = $(handoff)/work/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)

@@ -104,7 +104,7 @@ braille_acq_corr_source ?= $(firstword $(basename $(wildcard $(braille_acq_corr_
 braille_acq_corr_stem := $(notdir $(braille_acq_corr_source))_views
 braille_acq_corr_work := build/flow/braille_acq/corr_views
 braille_acq_corr_results := $(braille_acq_corr_work)/results/asap7/acq_corr/base
-braille_acq_corr_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+braille_acq_corr_orfs := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/acq_corr/config.mk WORK_HOME=$(braille_acq_corr_work) FLOW_VARIANT=base \
 	NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
