@@ -23,6 +23,10 @@ handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 	WORK_HOME=$(handoff)/work/$(1) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	ACQ_CORR_VIEWS=$(abspath $(acq_corr_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
 handoff_results = $(handoff)/work/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+# The databases handed off are the signed-off ones: the partition's final database, which
+# its ECO rewrites in place, and the top's ECO variant
+handoff_db_acq_corr = $(acq_corr_results)
+handoff_db_braille_acq = $(braille_acq_eco)
 
 # The SRAMs' Liberty views are typical only, and every view above them says so
 handoff_note_acq_corr := fakeram7_256x32 has a typical Liberty view only, and its arcs are typical\n   at every corner.
@@ -36,13 +40,13 @@ handoff_kit_fast := fast corner (BC kit libraries)
 # set_driving_cell, which write_timing_model would count into every arc of the clock port.
 .PHONY: handoff-views-braille_acq
 handoff-views-braille_acq:
-	test -s $(braille_acq_results)/6_final.odb -a -s $(braille_acq_results)/6_final.spef -a -s $(braille_acq_results)/6_final.sdc
-	test ! $(acq_corr_views)/acq_corr_slow.lib -nt $(braille_acq_results)/6_final.odb || \
+	test -s $(handoff_db_braille_acq)/6_final.odb -a -s $(handoff_db_braille_acq)/6_final.spef -a -s $(handoff_db_braille_acq)/6_final.sdc
+	test ! $(acq_corr_views)/acq_corr_slow.lib -nt $(handoff_db_braille_acq)/6_final.odb || \
 		{ echo "handoff-braille_acq: the acq_corr views are newer than the top's 6_final.odb"; exit 1; }
 	mkdir -p $(call handoff_results,braille_acq)
-	ln -sf $(abspath $(braille_acq_results))/6_final.odb $(call handoff_results,braille_acq)/6_views.odb
-	ln -sf $(abspath $(braille_acq_results))/6_final.spef $(call handoff_results,braille_acq)/6_views.spef
-	grep -v set_driving_cell $(braille_acq_results)/6_final.sdc >$(call handoff_results,braille_acq)/6_views.sdc
+	ln -sf $(abspath $(handoff_db_braille_acq))/6_final.odb $(call handoff_results,braille_acq)/6_views.odb
+	ln -sf $(abspath $(handoff_db_braille_acq))/6_final.spef $(call handoff_results,braille_acq)/6_views.spef
+	grep -v set_driving_cell $(handoff_db_braille_acq)/6_final.sdc >$(call handoff_results,braille_acq)/6_views.sdc
 	rm -f $(addprefix $(call handoff_results,braille_acq)/braille_acq,.lef _slow.lib _typ.lib _fast.lib)
 	for corner in $(handoff_corners); do \
 		$(call handoff_orfs,braille_acq) ABSTRACT_SOURCE=6_views CORNERS=$$corner \
@@ -61,16 +65,16 @@ define handoff_level
 .PHONY: handoff-$(1)
 handoff-$(1): $(if $(filter braille_acq,$(1)),handoff-views-braille_acq)
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-		test -s $$($(1)_results)/$$$$file || { echo "handoff-$(1): no $$($(1)_results)/$$$$file"; exit 1; }; done
+		test -s $$(handoff_db_$(1))/$$$$file || { echo "handoff-$(1): no $$(handoff_db_$(1))/$$$$file"; exit 1; }; done
 	for file in $(1).lef $(foreach corner,$(handoff_corners),$(1)_$(corner).lib); do \
-		test $$(handoff_views_$(1))/$$$$file -nt $$($(1)_results)/6_final.odb || \
+		test $$(handoff_views_$(1))/$$$$file -nt $$(handoff_db_$(1))/6_final.odb || \
 			{ echo "handoff-$(1): $$(handoff_views_$(1))/$$$$file is missing or older than 6_final.odb"; exit 1; }; done
 	rm -rf $(handoff)/$(1).new
 	mkdir -p $(handoff)/$(1).new/sdc $(handoff)/work/$(1)
-	cp $$($(1)_results)/6_final.gds $(handoff)/$(1).new/$(1).gds
-	cp $$($(1)_results)/6_final.v $(handoff)/$(1).new/$(1).v
+	cp $$(handoff_db_$(1))/6_final.gds $(handoff)/$(1).new/$(1).gds
+	cp $$(handoff_db_$(1))/6_final.v $(handoff)/$(1).new/$(1).v
 	cp $$(handoff_views_$(1))/$(1).lef $(handoff)/$(1).new/$(1).lef
-	cp $$($(1)_results)/6_final.spef $(handoff)/$(1).new/$(1)_slow.spef
+	cp $$(handoff_db_$(1))/6_final.spef $(handoff)/$(1).new/$(1)_slow.spef
 	ln -f $(handoff)/$(1).new/$(1)_slow.spef $(handoff)/$(1).new/$(1)_typ.spef
 	ln -f $(handoff)/$(1).new/$(1)_slow.spef $(handoff)/$(1).new/$(1)_fast.spef
 	$(foreach corner,$(handoff_corners),{ \
@@ -87,7 +91,7 @@ handoff-$(1): $(if $(filter braille_acq,$(1)),handoff-views-braille_acq)
 		'write_sdc -no_timestamp $$$$::env(HANDOFF_OUT)' >$(handoff)/work/$(1)/write_sdc.tcl
 	for mode in $(handoff_modes); do \
 		$(call handoff_orfs,$(1)) run RUN_SCRIPT=$(handoff)/work/$(1)/write_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode \
-			HANDOFF_ODB=$$($(1)_results)/6_final.odb HANDOFF_SPEF=$$($(1)_results)/6_final.spef \
+			HANDOFF_ODB=$$(handoff_db_$(1))/6_final.odb HANDOFF_SPEF=$$(handoff_db_$(1))/6_final.spef \
 			HANDOFF_SDC=$(call handoff_sdc_dir,$(1))/$$$$mode.sdc HANDOFF_OUT=$(handoff)/$(1).new/sdc/$$$$mode.sdc || exit 1; \
 		test -s $(handoff)/$(1).new/sdc/$$$$mode.sdc || { echo "handoff-$(1): no $$$$mode.sdc written"; exit 1; }; \
 		awk '/^handoff: reading/ { on = 1 } /^handoff: mode SDC read/ { on = 0; done = 1 } on && /WARNING|ERROR/ { print; bad = 1 } \
@@ -96,7 +100,7 @@ handoff-$(1): $(if $(filter braille_acq,$(1)),handoff-views-braille_acq)
 	done
 	cd $(handoff)/$(1).new && sha256sum $(1).gds $(1).lef $(1).v $(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef) \
 		$(addprefix sdc/,$(addsuffix .sdc,$(handoff_modes))) >SHA256SUMS
-	{ echo "$(1) hand-off from $$($(1)_results) at commit $$$$(git rev-parse --short HEAD)"; echo; \
+	{ echo "$(1) hand-off from $$(handoff_db_$(1)) at commit $$$$(git rev-parse --short HEAD)"; echo; \
 	  printf '%-22s %s\n' $(1).gds 6_final.gds $(1).v 6_final.v $(1).lef 'write_abstract_lef of 6_final.odb' \
 		$(1)_CORNER.lib 'write_timing_model at slow, typ and fast, one session each' \
 		$(1)_CORNER.spef '6_final.spef, the same at every corner since the kit has one OpenRCX rule set' \

@@ -119,16 +119,23 @@ prelim-views-acq_corr:
 	done
 	cp $(braille_acq_corr_results)/acq_corr.lef $(braille_acq_corr_results)/acq_corr_*.lib $(braille_acq_prelim_views)/
 
-# ECO on the routed top, in a variant of its own: repairs against sign-off's extraction
-# of the wires, an incremental route of the changed nets, then the final report and GDS
-braille_acq_eco := build/flow/braille_acq/results/asap7/braille_acq/eco
-braille_acq_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(braille_acq_orfs))
-braille_acq_eco_spef := build/signoff/braille_acq_eco_input
+# ECO on the routed top in two rounds, each in a variant of its own: repairs against
+# sign-off's extraction of the database before it, an incremental route of the changed
+# nets, then the final report and GDS. The first round's routes move paths that it saw
+# met (t19: the first round left one path at -10.0 ps and four slews), so a second round
+# repairs against the extraction of the first one's wires.
+braille_acq_variants := build/flow/braille_acq/results/asap7/braille_acq
+braille_acq_eco := $(braille_acq_variants)/eco
+define braille_acq_eco_round
+	mkdir -p $(braille_acq_variants)/$(2) build/flow/braille_acq/logs/asap7/braille_acq/$(2) build/flow/braille_acq/reports/asap7/braille_acq/$(2)
+	signoff run signoff/braille_acq.toml --only parasitics -j $(NUM_CORES) -D corr_views=$(braille_acq_views) \
+		-D top=$(braille_acq_variants)/$(1) --out build/signoff/braille_acq_$(2)_input
+	cp $(addprefix $(braille_acq_variants)/$(1)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_variants)/$(2)/
+	ECO_SPEF_DIR=$(abspath build/signoff/braille_acq_$(2)_input)/parasitics \
+		$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(2),$(braille_acq_orfs)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(2),$(braille_acq_orfs)) do-6_report do-gds
+endef
 .PHONY: eco-braille_acq
 eco-braille_acq: final-braille_acq
-	mkdir -p $(braille_acq_eco) build/flow/braille_acq/logs/asap7/braille_acq/eco build/flow/braille_acq/reports/asap7/braille_acq/eco
-	signoff run signoff/braille_acq.toml --only parasitics -j $(NUM_CORES) -D corr_views=$(braille_acq_views) \
-		-D top=$(braille_acq_results) --out $(braille_acq_eco_spef)
-	cp $(addprefix $(braille_acq_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_eco)/
-	ECO_SPEF_DIR=$(abspath $(braille_acq_eco_spef))/parasitics $(braille_acq_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(braille_acq_eco_orfs) do-6_report do-gds
+	$(call braille_acq_eco_round,$(FLOW_VARIANT),eco1)
+	$(call braille_acq_eco_round,eco1,eco)

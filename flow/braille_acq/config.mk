@@ -102,3 +102,5 @@ export ECO_ROUTE_ITERATIONS = 8
 export ECO_BALANCE = 0
 # Setup margin (ps) for the route of the nets that the ECO changes
 export ECO_SETUP_MARGIN = 15
+# A net still over the slew limit after repair_design gets this buffer beside its driver
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R

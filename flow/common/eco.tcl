@@ -246,6 +246,52 @@ dict for {net sinks} $far_sinks {
 # The setup margin (ECO_SETUP_MARGIN, ps) allows for the route of the changed nets.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 repair_design -slew_margin 15 -cap_margin 10
+
+# A net that the resizer left over the slew limit on its extracted wires is one whose route
+# is much longer than its placement estimate (t19: _05104_, 42 um apart and 42 fF of wire
+# around a snapshot SRAM, 417 ps at the slow corner from an OA211x2, the largest of its
+# kind). Its driver gets a buffer beside it, ECO_SLEW_BUFFER, which drives the long wire.
+if {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne ""} {
+  set buffered {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  # The nets first, since a pin's net changes once its driver is buffered
+  set violators {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && ![dict exists $violators [$net getName]]} {
+          dict set violators [$net getName] [list $pin $net]
+        }
+      }
+    }
+  }
+  dict for {name found} $violators {
+    lassign $found pin net
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [::net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    puts [format "eco: %s over the slew limit, net %s gets %s beside its driver %s" [get_full_name $pin] \
+      [$net getName] $::env(ECO_SLEW_BUFFER) [[$driver getInst] getName]]
+    set index [dict size $buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)] ecoslew_$index]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set short [odb::dbNet_create $block ecoslew_net_$index]
+    $driver disconnect
+    $driver connect $short
+    odb::dbITerm_connect [$buffer findITerm A] $short
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    dict set buffered [$net getName] 1
+  }
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
