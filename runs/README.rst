@@ -31,6 +31,7 @@ r10   9ed8cb6     clock tree     +75.3      0          +10.0      --        --  
 r10   9ed8cb6     final          +26.4      0          +7.4       0         0      7,288 (48,670 at synthesis)
 r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
 r11   2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
+r12   770d875     ECO, final     +14.1      0          +9.7       --        0      7,266
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -52,6 +53,8 @@ Records
   proof passes, and one clock pin stays 0.8 ps over its limit at sign-off.
 - r11_far_sink.rst: the ECO moves a clock sink far from its leaf to a nearer leaf; the
   partition's sign-off run gives SIGNOFF PASS.
+- r12_clean_rebuild.rst: the partition rebuilt by make from a clean clone in 70 minutes,
+  ECO and sign-off included: SIGNOFF PASS.
 
 Runs of braille_acq
 ===================
@@ -98,6 +101,11 @@ t17   dcc3869     final          -25.2      -0.07      +6.5       0%        462 
 t17   dcc3869     ECO, final     -36.0      -0.12      +13.2      --        462    --
 t18   ec43125     global route   +1.9       0          +19.9      0%        --     --
 t18   ec43125     detailed rt.   --         --         --         --        0      --
+t18   7dc7190     ECO trial      --         --         --         --        --     -- (stopped, out of memory)
+t19   802b53e     global route   +0.5       0          --         0%        --     --
+t19   802b53e     final          -27.3      -0.45      --         0%        0      --
+t19   770d875     ECO 1, final   -10.0      -0.01      +18.2      --        0      --
+t19   49c38f9     ECO 2, final   +11.8      0          --         --        0      --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,

@@ -17,16 +17,16 @@ acq_corr,wire_length_um,224667
 braille_acq,bench_cycles_per_four,10242
 braille_acq,bench_virus_from_ns,21495
 braille_acq,bench_virus_to_ns,31219
-braille_acq,cell_area_um2,2789.24
+braille_acq,cell_area_um2,2755.11
 braille_acq,core_area_um2,139168
 braille_acq,die_area_um2,142610
 braille_acq,excepted_endpoints,228
 braille_acq,exceptions,14
-braille_acq,hold_slack_ns,0.013191
+braille_acq,hold_slack_ns,0.019676
 braille_acq,max_delays_ns,1
 braille_acq,period_ns,1
-braille_acq,power_mw,161.557
-braille_acq,setup_slack_ns,-0.03601
-braille_acq,synth_cells,15524
+braille_acq,power_mw,161.384
+braille_acq,setup_slack_ns,0.011806
+braille_acq,synth_cells,15496
 braille_acq,timed_endpoints,24104
-braille_acq,wire_length_um,405906
+braille_acq,wire_length_um,412746
