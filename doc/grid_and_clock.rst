@@ -74,7 +74,8 @@ pin. The registers in the north channel have a tap off the trunk. The tree
 builder makes only the small trees below the taps. Every tap and clock gate is
 a branch root, and delay ahead of the roots puts the middle of each branch's
 arrivals on the latest branch's middle, after the tree on placement wires,
-after global routing on the routes, and in the ECO on the extracted wires.
+after global routing on the routes, and in the partition's ECO on the extracted
+wires; the top's ECO leaves the branches as routed (last row below).
 A partition's branch is its clock pin plus the range of clock tree paths in
 its timing view.
 
@@ -113,3 +114,12 @@ its timing view.
      - the ECO moves such a pin to a nearer leaf of the same root, or gives
        the group a copy of its leaf driver at their centre; r11's worst
        clock pin is 24.3 ps
+   * - top: no branch balance in the ECO; far sinks of leaves split off
+       whatever the leaf's name
+     - in t17's ECO three rounds of balance moved every branch 17 ps later
+       a round and left the spread at 82.2 ps, which the registers of one
+       branch set; a gated leaf (``clknet_2_3_0_...``) whose name gave no
+       root was upsized and still read 72.2 ps at the typical corner
+     - t19 after its second ECO round: worst clock pin 34.7 ps at the
+       typical corner (t17: 72.2 ps); flat skew 71.0 ps across the
+       hierarchy and 50.5 ps in a partition

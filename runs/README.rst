@@ -105,7 +105,7 @@ t18   7dc7190     ECO trial      --         --         --         --        --  
 t19   802b53e     global route   +0.5       0          --         0%        --     --
 t19   802b53e     final          -27.3      -0.45      --         0%        0      --
 t19   770d875     ECO 1, final   -10.0      -0.01      +18.2      --        0      --
-t19   49c38f9     ECO 2, final   +11.8      0          --         --        0      --
+t19   49c38f9     ECO 2, final   +11.8      0          +19.7      --        0      --
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
@@ -138,6 +138,9 @@ marker count.
   views with its ECO and sign-off.
 - t17_partition_abstract.rst: the partition's LEF closes its routing layers to the top, which
   removes the cause of t16's VSS short; its obstructions then need the layer's minimum width.
+- t19_arm_and_eco_rounds.rst: the arm command decoded ahead of its register, and the routed
+  ECO on the sign-off command's extraction in two rounds: setup +11.8 ps, no slew or clock
+  pin over its limit, and the top's sign-off run passes.
 
 Power virus
 ===========
