@@ -351,7 +351,8 @@ and the run that covers it.
        a net that it changes gets the placement estimate. A setup margin
        (15 ps at the top) allows for the route of the changed nets.
      - ECO trial on t18 (its log prints the slack before and after the
-       repairs); signoff slack of the top after its ECO
+       repairs); t19's two ECO rounds (-27.3, -10.0, then +11.8 ps) and its
+       sign-off run (slack and electrical pass)
    * - R35
      - The top's worst path after routing (t17, t18: -25.3 ps) ran from
        ``u_acq_regs.address[1]`` through the arm rule into
@@ -364,4 +365,4 @@ and the run that covers it.
        block ANDed with the snapshot writer's state. The function is cycle
        for cycle the same.
      - signoff bench (15 of 15, cycles_per_four 10,242) and mutants (30 of
-       30, 20 of 20); signoff slack of the top
+       30, 20 of 20); the path is not among t19's failing or worst paths

@@ -11,8 +11,9 @@ the north edge, and the supply comes only from bumps over the whole
 outline.
 
 The Braille-ACQ interface gives what the ports do cycle by cycle. The
-positions and figures here come from the routed top t16 and the partition
-run r10.
+positions here come from the floorplan as built, the same from t16 to t19,
+and the figures from the routed top t19 after its second ECO round and the
+partition run r11.
 
 South edge
 ----------
@@ -197,8 +198,10 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels into build/handoff/LEVEL
-from the routed databases as they stand, with a manifest and checksums.
-It takes a few minutes on four threads and never starts the flow.
+from the signed-off databases as they stand (the partition's final
+database, which its ECO rewrites, and the top's ECO variant), with a
+manifest and checksums. It takes a few minutes on four threads and never
+starts the flow.
 
 ==============================  ===============================================================
 file                            contents
@@ -239,18 +242,17 @@ Known limits and estimates
   layout, so the chip's DRC and LVS can't see inside them.
 - The kit has one extraction rule set, so the three SPEF files are the
   same extraction.
-- The top is not signed off (the sign-off pending list). At t16, setup is
-  met in every mode and corner, one endpoint misses hold by 4.8 ps at the
-  fast corner, 17 pins exceed the slew limit at the slow corner and 14
-  clock pins at the typical corner, 160 router markers stand at the
-  partitions' pins, and one VSS short into ``u_corr1`` is open. The clock
-  spreads 89.4 ps across the hierarchy, within its 100 ps.
-- The views in build/handoff must be built again (``make handoff``) from
-  t16 and r10. Views built before them come from t15 and r08, whose RTL
-  predates the register slices and reset stages, so their core ports leave
-  reset one ``clk`` cycle earlier. The ports and pins stay the same.
-- The IR runs use the typical corner at 0.70 V. The same drop in mV is
-  2.21% (VDD) and 2.38% (VSS) of 0.63 V at 1.25 times virus power.
+- Both levels pass the sign-off command (r11 and t19), and nothing is on
+  the pending list, but the release run from a clean checkout has not been
+  made. At t19, setup is met by 11.8 ps and hold by 19.7 ps, no pin is over
+  the slew limit and no clock pin over 60 ps, and the clock spreads 71.0 ps
+  across the hierarchy, within its 100 ps.
+- Views made by ``make handoff`` before the release come from t19 and r11.
+  Views from t16 or earlier predate the arm command's decode ahead of its
+  register, which changes no port's timing in cycles.
+- The IR runs use the typical corner at 0.70 V. The same drop in mV, both
+  levels added at 1.25 times virus power (r11 and t19), is 2.21% (VDD) and
+  2.44% (VSS) of 0.63 V.
 - No mode times the scan capture cycle (``scan_en`` 0 with ``test_mode``
   1), so capture at 1 GHz is not covered.
 - The top's timing reads each partition through its Liberty view. Flat
