@@ -365,4 +365,5 @@ and the run that covers it.
        block ANDed with the snapshot writer's state. The function is cycle
        for cycle the same.
      - signoff bench (15 of 15, cycles_per_four 10,242) and mutants (30 of
-       30, 20 of 20); the path is not among t19's failing or worst paths
+       30, 20 of 20); in t19 after its ECO, on the sign-off extraction,
+       ``u_snapshot_writer.capturing`` meets setup by 173.3 ps (t18: -25.3)

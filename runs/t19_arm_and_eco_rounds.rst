@@ -33,6 +33,9 @@ is two registers of the register block ANDed with the snapshot writer's
 state. The function is cycle for cycle the same: the bench passes 15 of 15
 with cycles_per_four 10,242, and the mutants 30 of 30 and 20 of 20
 (``signoff run --only lock,design,bench`` and ``--only coverage,mutants``).
+In t19 after its second ECO round, timed by OpenSTA on the sign-off
+command's extraction, the endpoint ``u_snapshot_writer.capturing`` meets
+setup by 173.3 ps at the slow corner.
 
 Flow
 ----
