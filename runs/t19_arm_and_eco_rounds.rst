@@ -131,8 +131,37 @@ those rows were removed and the run repeated::
     PASS  gatesim      ...  mbist and mbist_fault pass on the final netlist
     PASS  levels       ...  build/signoff/acq_corr/report.json says PASS
 
-The repeated run's verdict, and the flat timing and own checks on eco2, are
-in the README's table, which names this run.
+The repeated run (``--record``, figures in runs/signoff.csv)::
+
+    figures: ... power_mw=161.38 period_ns=1 setup_slack_ns=0.011806 hold_slack_ns=0.019676 timed_endpoints=24104 exceptions=14 excepted_endpoints=228 max_delays_ns=1
+    SIGNOFF PASS braille_acq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's sign-off was run again on r11 at 770d875 for the ``levels``
+check, which had found r11's report older than the change to
+rtl/top/acq_regs.sv: ``SIGNOFF PASS acq_corr: 29 passed``.
+
+Own checks on eco2 (``make own-checks CHECKS_STAGE=6_final
+TOP_VARIANT=eco2 CORR_VARIANT=base``)::
+
+    PASS four_state: 0 of 6 control outputs X or Z, sampled in 2019 clk cycles from inside the reset (released at 37.3 ns)
+    PASS toggle_ratio: virus/sustained = 1.265 (limit 1.2)
+    PASS scan_shift: 8 of 8 chains shift through, 858 to 860 flops a chain (limit 1000), 0 flops outside the chains
+    PASS vt_share: SLVT 0.0% (L 23.3%, R 76.7%; limit 25%)
+    PASS vt_share: SLVT 0.0% (L 12.1%, R 87.9%; limit 25%)
+    TOP PASS braille_acq
+    UTILIZATION PASS acq_corr 58.3% (target 54%, 50% to 60%)
+    PASS scan_shift: 38 of 38 chains shift through, 56 to 860 flops a chain (limit 1000), 0 flops outside the chains; ...
+
+Flat timing (``make flat-timing TOP_VARIANT=eco2 CORR_VARIANT=base``, with
+the reference registers of the first eco2 sign-off run copied aside, since
+the repeated run empties its folder)::
+
+    FLAT PASS at 6_final: 6 of 6 sessions pass, setup +11.8 ps (bist slow), hold +9.1 ps (bist fast), skew 71.0 ps (bist slow), in a partition 50.5 ps (u_corr3, bist slow)
+
+Total drop (``make total-drop``, r11 and t19)::
+
+    VDD       0.432%       1.157%   1.589%   1.987%    13.9        2.21%  PASS
+    VSS       0.406%       1.349%   1.756%   2.195%    15.4        2.44%  PASS
 
 Left open
 ---------
