@@ -239,8 +239,12 @@ signoff: signoff-acq_corr signoff-braille_acq
 signoff-acq_corr: abstract-acq_corr
 	signoff run signoff/acq_corr.toml -j $(NUM_CORES)
 
-# The top is signed off after its ECO on the routed database
-signoff-braille_acq: abstract-acq_corr
+# The top is signed off after its ECO on the routed database, and after the partition's
+# sign-off, whose verdict its levels check reads
+.PHONY: top-eco
+top-eco: abstract-acq_corr
 	$(MAKE) -j1 --no-print-directory eco-braille_acq
+
+signoff-braille_acq: signoff-acq_corr top-eco
 	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views) -D top=$(braille_acq_eco)
 -include tools/release.mk
