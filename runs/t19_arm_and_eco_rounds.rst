@@ -163,6 +163,28 @@ Total drop (``make total-drop``, r11 and t19)::
     VDD       0.432%       1.157%   1.589%   1.987%    13.9        2.21%  PASS
     VSS       0.406%       1.349%   1.756%   2.195%    15.4        2.44%  PASS
 
+The make rule's two rounds
+--------------------------
+
+After the sign-off above, ``make eco-braille_acq`` (commit 217865c, the
+two-round rule) ran on t19's routed database once more, into the variants
+eco1 and eco; eco2 stays the signed-off database. Its first round now also
+buffered the three slow nets, and its route took 48 minutes beside a CI
+run::
+
+    eco before, slow: setup -27.3, hold -1.6
+    eco: _14407_/B over the slew limit, net _05104_ gets BUFx6f_ASAP7_75t_R beside its driver _14406_
+    eco repaired, slow (the placement estimate on changed nets): setup 19.2, hold 48.3
+    eco: 177 cells new or changed, 1785 nets beside them route again
+
+Its final report read setup +8.95 ps with no TNS. The second round read the
+sign-off command's extraction of that (``eco before, slow: setup 8.9, hold
+33.5``), repaired to +26.6 ps on estimates with 14 hold buffers and 16 cells
+new or changed, and routed again. Its route had not ended when this record
+was written (its second pass at 70% with 460 markers, after 33 minutes),
+so the rule's second round has no final figure yet, and the rule has not
+run end to end.
+
 Left open
 ---------
 
