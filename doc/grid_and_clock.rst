@@ -123,3 +123,14 @@ its timing view.
      - t19 after its second ECO round: worst clock pin 34.7 ps at the
        typical corner (t17: 72.2 ps); flat skew 71.0 ps across the
        hierarchy and 50.5 ps in a partition
+
+Release run
+-----------
+
+The release run (runs/release_1_0.rst) built both levels with the grid and
+clock above and nothing changed since t19. It gives 0.43% on VDD and 0.41%
+on VSS in the partition at 29.3 mW, 1.16% and 1.35% in the top at
+161.2 mW, and 1.98% and 2.19% for both levels at 1.25 times virus power.
+The clock spreads 29.7 ps in a partition and 64.6 ps across the hierarchy
+at the slow corner (80.7 ps at the fast corner), and the worst clock pin
+is 24.8 ps in the partition and 37.9 ps in the top at the typical corner.

@@ -11,9 +11,9 @@ the north edge, and the supply comes only from bumps over the whole
 outline.
 
 The Braille-ACQ interface gives what the ports do cycle by cycle. The
-positions here come from the floorplan as built, the same from t16 to t19,
-and the figures from the routed top t19 after its second ECO round and the
-partition run r11.
+positions here come from the floorplan as built, the same from t16 on, and
+the figures from the release run of commit 155c098, which built both levels
+from a clean checkout (runs/release_1_0.rst).
 
 South edge
 ----------
@@ -86,15 +86,16 @@ drop was computed with them and with nothing else.
 The kit's typical supply is 0.70 V, and timing is signed off at 0.63 V at
 the slow corner and 0.77 V at the fast one. The power virus (all four
 partitions correlating while a capture writes a beat every cycle) takes
-29.4 mW in each partition at the typical corner. Static drop at virus power
+29.3 mW in each partition and 161.2 mW in the whole block at the typical
+corner. Static drop at virus power
 is shared as 0.6% for the partition and 1.8% for the top, so that the sum at
 1.25 times virus power stays within 3%.
 
 =====  =========  ============  ==============  ====================================
 rail   partition  top           sum x 1.25      where the top's worst point is
 =====  =========  ============  ==============  ====================================
-VDD    0.432%     1.157%        1.99% (passes)  supply pins of ``u_corr2``, 8.1 mV
-VSS    0.406%     1.311%        2.15% (passes)  supply pins of ``u_corr1``, 9.2 mV
+VDD    0.432%     1.155%        1.98% (passes)  supply pins of ``u_corr2``, 8.1 mV
+VSS    0.406%     1.347%        2.19% (passes)  supply pins of ``u_corr1``, 9.4 mV
 =====  =========  ============  ==============  ====================================
 
 The percentages are of the 0.70 V that the IR runs used, and ``make
@@ -242,17 +243,18 @@ Known limits and estimates
   layout, so the chip's DRC and LVS can't see inside them.
 - The kit has one extraction rule set, so the three SPEF files are the
   same extraction.
-- Both levels pass the sign-off command (r11 and t19), and nothing is on
-  the pending list, but the release run from a clean checkout has not been
-  made. At t19, setup is met by 11.8 ps and hold by 19.7 ps, no pin is over
-  the slew limit and no clock pin over 60 ps, and the clock spreads 71.0 ps
-  across the hierarchy, within its 100 ps.
-- Views made by ``make handoff`` before the release come from t19 and r11.
-  Views from t16 or earlier predate the arm command's decode ahead of its
-  register, which changes no port's timing in cycles.
+- Both levels pass the sign-off command in the release run, and nothing is
+  on the pending list. The top meets setup by 19.5 ps and hold by 18.5 ps,
+  its worst slew is 319 ps against 320 ps at the slow corner, no clock pin
+  is over 60 ps, and flat timing with the partitions gives setup +17.5 ps,
+  hold +9.7 ps and a clock spread of 64.6 ps across the hierarchy at the
+  slow corner (80.7 ps at the fast corner), within its 100 ps.
+- The release views come from ``make handoff`` after the release run's
+  ``make signoff``. Views made before it (from r11 and t19, or t16 and
+  earlier) are not the release.
 - The IR runs use the typical corner at 0.70 V. The same drop in mV, both
-  levels added at 1.25 times virus power (r11 and t19), is 2.21% (VDD) and
-  2.44% (VSS) of 0.63 V.
+  levels added at 1.25 times virus power (release run), is 2.20% (VDD) and
+  2.43% (VSS) of 0.63 V.
 - No mode times the scan capture cycle (``scan_en`` 0 with ``test_mode``
   1), so capture at 1 GHz is not covered.
 - The top's timing reads each partition through its Liberty view. Flat

@@ -309,8 +309,9 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition holds 48,702 cells at synthesis (r08, ``DELAYS`` 28) and
-50,853 placed and routed, without fill and taps (r07). That is 1.8 times the
+The partition holds 48,670 cells at synthesis (``DELAYS`` 28) and 51,867
+placed and routed, as the sign-off command counts them (release run). That
+is 1.8 times the
 specification's estimate of 27,000 cells, from which this plan first drew a
 partition of about 104 x 104 um and a top of about 466 x 233 um. The two
 correlator banks hold most of the cells, and each delay of the window costs
@@ -332,8 +333,8 @@ against 0.2916 um2 for DFFHQNx1), and the partition has about 6,900 flops.
 The side is the odd number of 1.08 um steps nearest 54% utilization, which
 puts the core's north edge on the M4 track grid where the SRAMs' pins must
 sit, and the die adds one step all round. At r08's count that is a
-117.72 um core in a 119.88 um die. The routed partition stands at 57.7%
-with its taps (r08).
+117.72 um core in a 119.88 um die. The routed partition stands at 58.0%
+with its taps (release run).
 
 Inputs enter on the south edge, and the clock pin sits at its center. The
 two 256x32 SRAMs stand upright at the north-center and face each other
@@ -438,7 +439,8 @@ lays those M7 straps from each partition's origin (VSS at 2.7 um and VDD at
 With those sources the partition drops 0.43% on VDD and 0.41% on VSS
 (r10). The first top grid, with 1.6 um M8 and M9 straps every 12.5 um,
 dropped 1.93% on VDD and 2.04% on VSS in t15, worst over ``u_corr1`` and
-``u_corr2``. The grid above drops 1.16% and 1.31% in t16. The change and its
+``u_corr2``. The grid above drops 1.16% and 1.31% in t16, and 1.16% and
+1.35% in the release run. The change and its
 cause are in *Power grid and clock as built*, section Power grid.
 
 The macros are taken at 3.0 mW (256x256), 1.2 mW (256x32) and 0.8 mW
@@ -448,10 +450,11 @@ The macros are taken at 3.0 mW (256x256), 1.2 mW (256x32) and 0.8 mW
 complement of the last or one of its variants with one or two bits left
 unflipped, whichever toggles the most registers in the sample path, the
 wipe, the adder trees and the accumulators of that job. Its flop toggle rate must be at least 1.2 times that of the
-sustained run, and it reaches 1.265 times (v01). Full-scale samples of
+sustained run, and it reaches 1.265 times (v01, and again in the release
+run). Full-scale samples of
 random sign, as first planned, reached only 0.988, because their magnitude
-bits never change. The virus run draws 29.3 mW in one partition (r08) and
-159.5 mW in the whole block (t15).
+bits never change. The virus run draws 29.3 mW in one partition and
+161.2 mW in the whole block (release run).
 
 Test
 ----

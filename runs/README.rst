@@ -32,6 +32,7 @@ r10   9ed8cb6     final          +26.4      0          +7.4       0         0   
 r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
 r11   2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
 r12   770d875     ECO, final     +14.1      0          +9.7       --        0      7,266
+rel   155c098     ECO, final     +14.1      0          +9.7       --        0      7,266
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -55,6 +56,8 @@ Records
   partition's sign-off run gives SIGNOFF PASS.
 - r12_clean_rebuild.rst: the partition rebuilt by make from a clean clone in 70 minutes,
   ECO and sign-off included: SIGNOFF PASS.
+- release_1_0.rst: the release run, ``make -j2 signoff`` and ``make handoff`` from a clean
+  checkout of 155c098: SIGNOFF PASS at both levels, every own check passes.
 
 Runs of braille_acq
 ===================
@@ -106,6 +109,10 @@ t19   802b53e     global route   +0.5       0          --         0%        --  
 t19   802b53e     final          -27.3      -0.45      --         0%        0      --
 t19   770d875     ECO 1, final   -10.0      -0.01      +18.2      --        0      --
 t19   49c38f9     ECO 2, final   +11.8      0          +19.7      --        0      --
+rel   155c098     global route   +5.5       0          +19.7      0%        --     --
+rel   155c098     final          -6.6       -0.007     -3.6       0%        0      --
+rel   155c098     ECO 1, final   +19.3      0          +16.2      --        0      --
+rel   155c098     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (20,522 placed)
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
