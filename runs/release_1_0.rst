@@ -140,8 +140,14 @@ Sign-off inside ``make signoff`` (14:55 to 15:37)::
     SIGNOFF PASS braille_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff run signoff/braille_acq.toml --release`` on the same build, into
-a folder of its own, started at 15:43 beside the own checks; it had not
-ended when this record was written.
+a folder of its own at four threads, started at 15:43 beside the own
+checks and was stopped at 16:33 while its DRC still ran, to end the
+session's work in time. Its checks that had ended all passed (lock, size,
+structure, design, equiv, placement, grid, crossings, parasitics,
+electrical, slack, corners, power, clocks, constrained, exceptions, sdc,
+lvs, bench, ir, coverage, macros, routing, gatesim, rtl, mutants); drc,
+levels, goals and record were not reached. The top therefore has no
+completed ``--release`` run; its verdict is the PASS above.
 
 The ``levels`` item read the partition's ``--release`` report, which was
 the newest PASS of ``acq_corr`` in the build at that time.
