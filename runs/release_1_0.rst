@@ -146,8 +146,20 @@ session's work in time. Its checks that had ended all passed (lock, size,
 structure, design, equiv, placement, grid, crossings, parasitics,
 electrical, slack, corners, power, clocks, constrained, exceptions, sdc,
 lvs, bench, ir, coverage, macros, routing, gatesim, rtl, mutants); drc,
-levels, goals and record were not reached. The top therefore has no
-completed ``--release`` run; its verdict is the PASS above.
+levels, goals and record were not reached.
+
+The same command was run again to its end on the same build of 155c098
+(the release checkout and its build/, unchanged since the run above), at
+eight threads and alone on the machine, from 22:18:08 to 22:47:57 UTC on
+2026-12-21. Every check passed, drc in 1,784 s (the deck on 292 of the
+die's 1,458 windows, drawn at random as in every top run), and its figures
+equal those above::
+
+    PASS  drc          3 of 3 items passed, 1784 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS braille_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The ``levels`` item read the partition's ``--release`` report, which was
 the newest PASS of ``acq_corr`` in the build at that time.
