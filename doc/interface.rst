@@ -209,7 +209,8 @@ status 00.
 address  name          type  contents
 =======  ============  ====  ===============================================
 0x00     ``ID``        R     0xAC51
-0x01     ``CMD``       W     bit 0: arm a capture (reads as 0)
+0x01     ``CMD``       W     bit 0: arm a capture, bit 1: flush the queue
+                             (release 1.1); both read as 0
 0x02     ``STATUS``    R     bit 0 snapshot valid, bit 1 capture running,
                              bit 2 last arm refused, bit 3 pass running,
                              bit 4 queue empty, bit 5 result FIFO empty
@@ -217,7 +218,13 @@ address  name          type  contents
 0x04     ``RESULTS``   R     results in the FIFO, 0 to 128
 0x05     ``CAP_LO``    R     ``CAP_START`` bits 15:0
 0x06     ``CAP_HI``    R     ``CAP_START`` bits 31:16
+0x09     ``FLUSHES``   R     flushes taken, bits 7:0, wrapping (release 1.1)
 =======  ============  ====  ===============================================
+
+Release 1.0 has no flush. It ignores ``CMD`` bit 1 and answers an access
+to 0x09 with status 10, while release 1.1 answers it with status 00, so a
+read of ``FLUSHES`` tells the two releases apart. Addresses 0x07 and 0x08
+hold no register in either release.
 
 Arm rule
 ~~~~~~~~
@@ -237,6 +244,87 @@ scaled, for the old snapshot can still start. An arm accepted while the
 last pass runs is allowed, because that pass reads each word before the
 capture overwrites it. Candidates taken while the flag is clear wait for the
 capture, and an arm is then accepted whatever the queue holds.
+
+Flush (release 1.1)
+~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``CMD`` bit 1 is a flush. It is taken by the core in the
+cycle that the request reaches it, the same cycle in which an arm would be
+taken, and we call that cycle F below. The flush drops every candidate that
+the queue holds and whose read for the scaler has not been planned before
+F. Everything further on goes on as usual: the candidate that the queue is
+reading, the one in the scaler, the jobs offered to or held in the
+partitions' slots, and every pass that has started. Their results leave on
+the result port. The snapshot and its valid flag, the result FIFO and a
+running capture are not touched. A flush is meant for a restart of the L1
+search, when the candidates still waiting were ranked against the old one.
+
+The queue reads one candidate at a time for the scaler. It plans the read
+in a cycle P, holds ``cand_ready`` low in P + 1, reads its SRAM in P + 2,
+has the word in P + 3 and hands it to the scaler from its output register
+in P + 4. The queue holds the candidates in its SRAM and the one in its port
+register, which is the candidate taken at the port in the cycle before. In
+cycle F:
+
+- a candidate whose read was planned before F (so that F lies in P + 1 to
+  P + 4) is kept,
+- a read that would be planned in F is not planned, and its candidate is
+  dropped,
+- every other candidate that the queue holds is dropped,
+- a candidate taken at the port in F or later is kept and is queued as
+  usual.
+
+``PENDING`` falls by the number dropped from F + 1 on. A flush of an empty
+queue drops nothing. Every flush is answered with status 00 and adds one to
+``FLUSHES``, which wraps at 256 and is cleared by a core reset.
+
+In F + 1, ``cand_ready`` is high, also when the queue was full before the
+flush. ``STATUS`` bit 4 (queue empty) is 1 from F + 1 unless a candidate was
+taken in F, or until a kept read has left the output register. ``PENDING``
+still counts the kept candidates and jobs until their passes start, so the
+arm rule refuses an arm while the snapshot is valid and any of them waits.
+Software that wants to arm after a flush reads ``PENDING`` until it is
+zero.
+
+The outcome of a flush that meets another event in cycle F:
+
+=============================================  ===========================================================
+event in cycle F                               outcome
+=============================================  ===========================================================
+candidate taken at the port                    kept, and counted in ``PENDING`` from F + 1
+candidate in the queue's port register         dropped
+read planned in F                              not planned, and its candidate dropped
+read planned, in the SRAM, fetched or in the   kept, and handed to the scaler in its usual cycle
+output register
+scaler loading or scaling a candidate          kept
+job offered to a slot, or loaded               kept
+pass start                                     the pass starts, and its jobs leave ``PENDING`` in F + 1
+                                               together with the dropped candidates
+arm in the same write (``CMD`` = 3)            both are taken; the arm is judged on ``PENDING`` of F,
+                                               before the flush, so with candidates waiting and the
+                                               snapshot valid it is refused
+queue full, ``cand_ready`` low                 every candidate but a kept read is dropped, and
+                                               ``cand_ready`` is high in F + 1
+core reset                                     the reset wins: the queue, ``PENDING`` and ``FLUSHES``
+                                               are cleared, and the access is answered with status 01
+ring reset                                     the flush is taken or not, whole; no response is sent
+=============================================  ===========================================================
+
+A ring reset drops the response of an access in flight, and a flush's
+effect can't be seen in ``PENDING``, ``STATUS`` or ``RESULTS``, which move
+with traffic anyway. Software therefore reads ``FLUSHES`` before it writes
+a flush. When a ring reset has dropped the flush's response, it reads
+``FLUSHES`` again and writes the flush once more only if the count has not
+moved. A flush written twice would also drop the new search's candidates.
+
+The reference model computes results and leaves the queue to the bench. The
+bench keeps the queue's order itself: it records the cycle in which each
+candidate is taken, the cycle P of each read (from the queue's planning and
+the ``cand_ready`` low cycle that follows it) and the cycle F of each flush
+(the register bank's access cycle), and forms the kept set by the rules
+above. It then requires one result, equal to the model's, for each kept
+candidate and none for a dropped one, and ``PENDING``, ``STATUS``,
+``cand_ready`` and ``FLUSHES`` as given here.
 
 Snapshot SRAM access
 ~~~~~~~~~~~~~~~~~~~~
