@@ -148,20 +148,32 @@ timing-acq_corr:
 early-acq_corr: place-acq_corr
 	signoff run signoff/acq_corr.toml --early $(acq_corr_results)/3_place.odb
 
+# A stamp that holds the hash of what a command prints, for the stages after the flow,
+# rewritten only when that changes: content_stamp, stamp, command, files made first
+define content_stamp
+$(1): FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ $(2); } | sha256sum >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
+endef
+
 # ECO on the routed partition against sign-off's extraction of its wires
-# (flow/common/eco.tcl), in a variant of its own; its final database, netlist,
-# parasitics and GDS replace the flow's
+# (flow/common/eco.tcl), in the variant eco. The flow's routed database in base
+# stays as the flow wrote it, and the views, the top and sign-off read the ECO's.
+# It runs again only when the script, its settings or the routed database change.
 acq_corr_eco := $(acq_corr_work)/results/asap7/acq_corr/eco
 acq_corr_eco_orfs = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(acq_corr_orfs))
 acq_corr_eco_spef := build/signoff/acq_corr_eco_input
-$(acq_corr_results)/6_eco.done: $(acq_corr_results)/6_final.gds flow/common/eco.tcl
+acq_corr_eco_stamp := $(acq_corr_work)/stamps/eco/eco.sha
+acq_corr_eco_inputs := flow/common/eco.tcl flow/common/tree_balance.tcl \
+	$(addprefix $(acq_corr_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef)
+$(eval $(call content_stamp,$(acq_corr_eco_stamp),cat $(acq_corr_eco_inputs) && $$(call section,$(acq_corr_config),ECO),$(acq_corr_results)/6_final.gds))
+$(acq_corr_eco)/6_final.gds: $(acq_corr_eco_stamp)
 	mkdir -p $(acq_corr_eco) $(acq_corr_work)/logs/asap7/acq_corr/eco $(acq_corr_work)/reports/asap7/acq_corr/eco
-	signoff run signoff/acq_corr.toml --only parasitics -j $(NUM_CORES) --out $(acq_corr_eco_spef)
+	signoff run signoff/acq_corr.toml --only parasitics -j $(NUM_CORES) -D variant=base --out $(acq_corr_eco_spef)
 	cp $(addprefix $(acq_corr_results)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(acq_corr_eco)/
 	ECO_SPEF_DIR=$(abspath $(acq_corr_eco_spef))/parasitics $(acq_corr_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(acq_corr_eco_orfs) do-6_report do-gds
-	cp $(addprefix $(acq_corr_eco)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds acq_corr_clock.txt) $(acq_corr_results)/
-	touch $@
 
 # Views of the routed partition for the top: LEF abstract and Liberty at each corner
 # Each corner is written in a session of its own, since with several loaded the fast view
@@ -169,21 +181,23 @@ $(acq_corr_results)/6_eco.done: $(acq_corr_results)/6_final.gds flow/common/eco.
 # write_timing_model would count into every arc of the clock port.
 acq_corr_views := $(acq_corr_work)/views
 .PHONY: abstract-acq_corr
-abstract-acq_corr: $(acq_corr_results)/6_eco.done
-	cp $(acq_corr_results)/6_final.odb $(acq_corr_results)/6_views.odb
-	cp $(acq_corr_results)/6_final.spef $(acq_corr_results)/6_views.spef
-	grep -v set_driving_cell $(acq_corr_results)/6_final.sdc >$(acq_corr_results)/6_views.sdc
+abstract-acq_corr: $(acq_corr_views)/acq_corr_slow.lib
+$(acq_corr_views)/acq_corr_slow.lib: $(acq_corr_eco)/6_final.gds
+	cp $(acq_corr_eco)/6_final.odb $(acq_corr_eco)/6_views.odb
+	cp $(acq_corr_eco)/6_final.spef $(acq_corr_eco)/6_views.spef
+	grep -v set_driving_cell $(acq_corr_eco)/6_final.sdc >$(acq_corr_eco)/6_views.sdc
 	for corner in slow fast typ; do \
-		$(acq_corr_orfs) ABSTRACT_SOURCE=6_views CORNERS=$$corner \
+		$(acq_corr_eco_orfs) ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(acq_corr_views)
-	cp $(acq_corr_results)/acq_corr.lef $(acq_corr_results)/acq_corr_slow.lib \
-		$(acq_corr_results)/acq_corr_fast.lib $(acq_corr_results)/acq_corr_typ.lib $(acq_corr_results)/acq_corr_clock.txt $(acq_corr_views)/
+	cp $(acq_corr_eco)/acq_corr.lef $(acq_corr_eco)/acq_corr_fast.lib $(acq_corr_eco)/acq_corr_typ.lib \
+		$(acq_corr_eco)/acq_corr_clock.txt $(acq_corr_views)/
+	cp $(acq_corr_eco)/acq_corr_slow.lib $(acq_corr_views)/
 
-# CI entry: model, bench and mutants at both levels, the partition through
+# CI entry: model, bench and mutants at both levels, the release 1.1 bench, the partition through
 # placement with its checks, and the early sign-off checks of both levels
-ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-acq_corr ci-braille_acq
+ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-function-1.1 ci-acq_corr ci-braille_acq
 .PHONY: ci ci-steps $(ci_steps)
 
 # pytest runs each step as a test (.ci/test_steps.py), all of them whatever
@@ -213,14 +227,15 @@ ci-braille_acq: synth-braille_acq
 
 # Layout pictures for the documents, scaled from the final databases
 PICTURE_STAGE ?= 6_final
+PICTURE_CORR ?= $(acq_corr_eco)
 .PHONY: pictures
 pictures: picture-braille_acq
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(acq_corr_results)/$(PICTURE_STAGE).odb \
-		PICTURE_STEM=$(abspath $(acq_corr_results))/$(PICTURE_STAGE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_CORR)/$(PICTURE_STAGE).odb \
+		PICTURE_STEM=$(abspath $(PICTURE_CORR))/$(PICTURE_STAGE) \
 		openroad -no_init -exit flow/braille_acq/picture.tcl
 	mkdir -p doc/pictures
 	convert $(braille_acq_results)/$(PICTURE_STAGE)_routes.png -resize 800x -colors 32 doc/pictures/braille_acq_routed.png
-	convert $(acq_corr_results)/$(PICTURE_STAGE)_routes.png -resize 400x -colors 32 doc/pictures/acq_corr_routed.png
+	convert $(PICTURE_CORR)/$(PICTURE_STAGE)_routes.png -resize 400x -colors 32 doc/pictures/acq_corr_routed.png
 
 # Own checks of the targets that sign-off does not measure
 include tools/checks.mk
@@ -230,10 +245,15 @@ include tools/checks.mk
 # final databases. It takes hours, so CI leaves it out. With make -j2 the partition's
 # sign-off runs beside the top's flow; everything else runs one step at a time, since
 # ORFS's own steps (each -j1 above) must run in order.
-.PHONY: signoff signoff-acq_corr signoff-braille_acq
-signoff: signoff-acq_corr signoff-braille_acq
-	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco
-	$(MAKE) -j1 --no-print-directory flat-timing FLAT_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=base
+# Release 1.1 (eco/eco.mk) follows from the release 1.0 top: with make -j2 its ECO runs
+# beside the 1.0 top's sign-off, its partition configuration beside the 1.0 top's flow,
+# and each top's own checks beside the other's sign-off.
+.PHONY: signoff signoff-acq_corr signoff-braille_acq own-checks-1.0
+signoff: own-checks-1.0 checks-1.1
+
+own-checks-1.0: signoff-acq_corr signoff-braille_acq
+	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=eco
+	$(MAKE) -j1 --no-print-directory flat-timing FLAT_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=eco
 	$(MAKE) -j1 --no-print-directory total-drop
 
 signoff-acq_corr: abstract-acq_corr
@@ -248,3 +268,4 @@ top-eco: abstract-acq_corr
 signoff-braille_acq: signoff-acq_corr top-eco
 	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views) -D top=$(braille_acq_eco)
 -include tools/release.mk
+include eco/eco.mk

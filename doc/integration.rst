@@ -199,9 +199,8 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels into build/handoff/LEVEL
-from the signed-off databases as they stand (the partition's final
-database, which its ECO rewrites, and the top's ECO variant), with a
-manifest and checksums. It takes a few minutes on four threads and never
+from the signed-off databases as they stand (each level's ECO variant, and
+for release 1.1 the top's flush ECO), with a manifest and checksums. It takes a few minutes on four threads and never
 starts the flow.
 
 ==============================  ===============================================================
@@ -229,6 +228,30 @@ that netlist only. The Liberty views are written from the flow's functional
 SDC without its ``set_driving_cell``, which the timing model would
 otherwise count into every arc of the clock port. The partition's views in
 build/handoff/acq_corr are the ones the top was built on.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the candidate flush as an ECO on the routed release 1.0
+top. The ports, pins and their order, the outline, the bumps and supply
+straps, the macros and the four partitions are those of release 1.0, so
+nothing changes in the chip's floorplan, bump map or wiring. What changes
+is the register map (Braille-ACQ interface, sections Register map and
+Flush):
+
+- A write of 1 to ``CMD`` bit 1 drops the candidates that wait in the
+  queue, and keeps the snapshot, the passes already started and their
+  results.
+- The read-only ``FLUSHES`` register at 0x09 counts the flushes taken. A
+  read of 0x09 answers status 00 in release 1.1 and status 10 (no
+  register) in release 1.0, so software can tell the two apart.
+- After a ring reset during a flush access, software reads ``FLUSHES``
+  and writes the flush again only if the count has not moved.
+
+The partition's views are the release 1.0 ones. ``make handoff`` writes the
+top's views of release 1.1 from the ECO's database (variant flush), and its
+manifest names that database; ``make handoff RELEASE=1.0`` writes the
+release 1.0 views from variant eco.
 
 Known limits and estimates
 --------------------------

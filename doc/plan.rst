@@ -542,3 +542,48 @@ The bench, coverage, mutants and the model check pass on the changed RTL,
 and the sustained run still needs 10,242 cycles for four candidates. r08
 and t15 were built from the frozen RTL, so their figures do not include
 these changes.
+
+Release 1.1: the candidate flush
+--------------------------------
+
+Release 1.0 drops queued candidates only by a core reset, which also
+abandons the running pass, empties the result FIFO and clears the snapshot
+valid flag. When the L1 search restarts, software needs to drop the
+candidates still waiting and keep everything else, so release 1.1 adds a
+flush (``CMD`` bit 1) and its count ``FLUSHES`` (Braille-ACQ interface,
+section Flush). The partitions do not change.
+
+The change is an ECO on the routed release 1.0 top, and the 1.0 sources stay
+as they are, so ``make`` still builds and signs off the 1.0 database. The RTL
+and bench changes are patches in eco/ that make applies to a copy in
+build/release_1_1/src. The flush command is decoded ahead of a capture flop
+of its own beside the arm, so the ring's request word never feeds the queue
+or the pass control directly, and the number dropped is the occupancy that
+the queue would have had in the flush cycle, with a read already planned
+counted as kept.
+
+eco/flush_eco.tcl edits the 1.0 top's final database (variant eco) into
+variant flush. The flush logic (eco/flush_patch.v, mapped by ABC) joins the
+1.0 netlist at the D pins of the flops whose next state changes, so the 1.0
+logic stays and only feeds it. Nine flops are new: the flush command on the
+request word's gated clock and the eight bits of ``FLUSHES`` on the access
+strobe's leaf, all scan flops in the chain of the arm command. The
+``FLUSHES`` read merges into the last gate of each bit of the status read
+multiplexer, the top's worst path in 1.0, so that path meets no new gate.
+Timing is then repaired with no clock edit (no branch balance, sink move,
+leaf upsize or copy), only new and resized cells are placed, and the
+changed nets and their neighbours are routed again.
+
+=====================  ==============================  =====================================================
+level                  configuration                   contents
+=====================  ==============================  =====================================================
+``acq_corr`` 1.1       signoff/acq_corr_1_1.toml       the 1.0 partition layout, frozen, under the patched bench
+``braille_acq`` 1.1    signoff/braille_acq_1_1.toml    the ECO's top, frozen against the 1.0 top, with the
+                                                       1.1 partition report for its ``acq_corr`` macro
+=====================  ==============================  =====================================================
+
+Both include the same locked limits as release 1.0. The top's ``[frozen]``
+table keeps the ports, pins and their order, the outline, the placement of
+every start cell, the clock tree and the grid above the signal layers (V7,
+M8, V8 and M9). Its except list names what the change adds, removes or
+resizes, and its goals bound the ECO's figures.

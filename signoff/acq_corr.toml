@@ -2,10 +2,14 @@
 include = "signoff/acq_corr.limits.toml"
 design = "designs/acq_corr.json"
 
+# The ECO's database; -D variant=base reads the routed database as the flow wrote it
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/flow/acq_corr/results/asap7/acq_corr/base/1_2_yosys.v"
-odb = "build/flow/acq_corr/results/asap7/acq_corr/base/6_final.odb"
-gds = "build/flow/acq_corr/results/asap7/acq_corr/base/6_final.gds"
+synth = "build/flow/acq_corr/results/asap7/acq_corr/$variant/1_2_yosys.v"
+odb = "build/flow/acq_corr/results/asap7/acq_corr/$variant/6_final.odb"
+gds = "build/flow/acq_corr/results/asap7/acq_corr/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -12,7 +12,7 @@ final = "6_final"
 # is the top's own, with the partition's shapes as obstructions.
 corr_views = "build/flow/braille_acq/acq_corr_views"
 corr_lef = "build/flow/braille_acq/acq_corr_lef/acq_corr.lef"
-corr = "build/flow/acq_corr/results/asap7/acq_corr/base"
+corr = "build/flow/acq_corr/results/asap7/acq_corr/eco"
 
 [files]
 synth = "$top/1_2_yosys.v"

@@ -2,9 +2,10 @@
 
 FLOW_VARIANT ?= base
 CHECKS_STAGE ?= 3_place
-checks_odb = build/flow/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)/$(CHECKS_STAGE).odb
-# The top is signed off on its ECO variant: make own-checks TOP_VARIANT=eco
+# Both levels are signed off on their ECO variants: make own-checks TOP_VARIANT=eco CORR_VARIANT=eco
 TOP_VARIANT ?= $(FLOW_VARIANT)
+CORR_VARIANT ?= $(FLOW_VARIANT)
+checks_odb = build/flow/$(1)/results/asap7/$(1)/$(CORR_VARIANT)/$(CHECKS_STAGE).odb
 checks_top_odb = build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)/$(CHECKS_STAGE).odb
 
 .PHONY: own-checks four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-share-braille_acq
@@ -12,12 +13,15 @@ own-checks: four-state toggle-ratio scan-shift-acq_corr vt-share-acq_corr vt-sha
 .PHONY: check-top-braille_acq utilization-acq_corr scan-shift-braille_acq
 own-checks: check-top-braille_acq utilization-acq_corr scan-shift-braille_acq
 
-# RTL
+# RTL, of release 1.0 unless CHECKS_DESIGN names another design file; the checks write
+# their work under CHECKS_OUT
+CHECKS_DESIGN ?= design.json
+export CHECKS_OUT ?= build/checks
 four-state:
-	tools/four_state.sh
+	tools/four_state.sh $(CHECKS_DESIGN)
 
 toggle-ratio:
-	python3 tools/toggle_ratio.py
+	python3 tools/toggle_ratio.py $(CHECKS_DESIGN)
 
 # Layout, from the placed databases unless CHECKS_STAGE names another step
 scan-shift-acq_corr:
@@ -41,9 +45,7 @@ utilization-acq_corr:
 	CHECK_ODB=$(call checks_odb,acq_corr) CHECK_CONFIG=flow/acq_corr/config.mk \
 		openroad -no_init -exit -threads 1 tools/check_utilization.tcl
 
-# Every chain of the top, through the partitions' own netlists; CORR_VARIANT names the
-# partition's variant where the top runs in another
-CORR_VARIANT ?= $(FLOW_VARIANT)
+# Every chain of the top, through the partitions' own netlists
 scan-shift-braille_acq:
 	python3 tools/scan_shift.py $(checks_top_odb) \
 		build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)/$(CHECKS_STAGE).odb
@@ -57,7 +59,8 @@ FLAT_JOBS ?= 3
 FLAT_SDC_DIR ?= constraints/braille_acq
 # The top's sign-off run, whose effective SDCs name the port budgets' reference registers
 FLAT_REFERENCE ?= build/signoff/braille_acq/timing
-flat_out := build/checks/flat/$(FLAT_STAGE)
+FLAT_OUT ?= build/checks/flat
+flat_out := $(FLAT_OUT)/$(FLAT_STAGE)
 flat_partition := build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)
 flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)
 flat_logs := $(foreach mode,func shift bist,$(flat_out)/$(mode)_slow.log $(flat_out)/$(mode)_fast.log)

@@ -3,7 +3,7 @@
 # usage: four_state.sh [DESIGN.json]
 cd "$(dirname "$0")/.."
 design=${1:-design.json}
-out=build/checks/four_state
+out=${CHECKS_OUT:-build/checks}/four_state
 icg=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p $out
 

@@ -23,10 +23,12 @@ handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 	WORK_HOME=$(handoff)/work/$(1) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	ACQ_CORR_VIEWS=$(abspath $(acq_corr_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
 handoff_results = $(handoff)/work/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
-# The databases handed off are the signed-off ones: the partition's final database, which
-# its ECO rewrites in place, and the top's ECO variant
-handoff_db_acq_corr = $(acq_corr_results)
-handoff_db_braille_acq = $(braille_acq_eco)
+# The databases handed off are the signed-off ones, each level's ECO variant. Release 1.1
+# hands off the flush ECO's top (make handoff), and RELEASE=1.0 the release 1.0 top; the
+# partition is the same in both.
+RELEASE ?= 1.1
+handoff_db_acq_corr = $(acq_corr_eco)
+handoff_db_braille_acq = $(if $(filter 1.0,$(RELEASE)),$(braille_acq_eco),$(release_1_1_top))
 
 # The SRAMs' Liberty views are typical only, and every view above them says so
 handoff_note_acq_corr := fakeram7_256x32 has a typical Liberty view only, and its arcs are typical\n   at every corner.
@@ -100,7 +102,7 @@ handoff-$(1): $(if $(filter braille_acq,$(1)),handoff-views-braille_acq)
 	done
 	cd $(handoff)/$(1).new && sha256sum $(1).gds $(1).lef $(1).v $(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef) \
 		$(addprefix sdc/,$(addsuffix .sdc,$(handoff_modes))) >SHA256SUMS
-	{ echo "$(1) hand-off from $$(handoff_db_$(1)) at commit $$$$(git rev-parse --short HEAD)"; echo; \
+	{ echo "$(1) hand-off of release $(RELEASE) from $$(handoff_db_$(1)) at commit $$$$(git rev-parse --short HEAD)"; echo; \
 	  printf '%-22s %s\n' $(1).gds 6_final.gds $(1).v 6_final.v $(1).lef 'write_abstract_lef of 6_final.odb' \
 		$(1)_CORNER.lib 'write_timing_model at slow, typ and fast, one session each' \
 		$(1)_CORNER.spef '6_final.spef, the same at every corner since the kit has one OpenRCX rule set' \

@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUT = os.path.join(ROOT, "build", "checks", "scan")
+OUT = os.path.join(ROOT, os.environ.get("CHECKS_OUT", "build/checks"), "scan")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
 BENCHES = {

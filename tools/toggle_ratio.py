@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Flop toggle rate of the virus run against the sustained run, on the RTL."""
+"""Flop toggle rate of the virus run against the sustained run, on the RTL.
+
+usage: toggle_ratio.py [DESIGN.json]   (design.json by default)
+"""
 
 import json
 import os
@@ -9,7 +12,7 @@ import sys
 from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUT = os.path.join(ROOT, "build", "checks", "toggle")
+OUT = os.path.join(ROOT, os.environ.get("CHECKS_OUT", "build/checks"), "toggle")
 LIMIT = 1.2
 PERIOD_NS = 1.0
 THREADS = "3"
@@ -31,6 +34,11 @@ def run(command, log):
             fail(f"{command[0]} failed, see {log}")
 
 
+def source_file(path):
+    # Yosys names a source by its real path and Verilator as given, which differ under a linked build/
+    return os.path.realpath(os.path.join(ROOT, path))
+
+
 def flop_keys(design):
     # Flops and register arrays of the RTL, by source file and name
     netlist = os.path.join(OUT, "rtl.json")
@@ -46,7 +54,7 @@ def flop_keys(design):
             match = re.fullmatch(r"(.*?)(?:\[(\d+)(?::(\d+))?\])?", name[len("$driver$"):])
             high = match.group(2)
             low = match.group(3) if match.group(3) is not None else high
-            keys.append((cell["attributes"]["src"].split(":")[0], match.group(1),
+            keys.append((source_file(cell["attributes"]["src"].split(":")[0]), match.group(1),
                          None if high is None else (int(low), int(high)), len(cell["connections"]["Q"])))
         elif cell["type"] not in ("$memwr_v2", "$memrd_v2", "$meminit_v2", "$meminit") and "ff" in cell["type"]:
             fail(f"unexpected register cell {cell['type']} {name}")
@@ -56,7 +64,8 @@ def flop_keys(design):
                if cell["type"] == "$memwr_v2" and int(cell["parameters"]["CLK_ENABLE"], 2)}
     for name, memory in module.get("memories", {}).items():
         if "\\" + name in clocked or name in clocked:
-            keys.append((memory["attributes"]["src"].split(":")[0], name, None, memory["width"] * memory["size"]))
+            keys.append((source_file(memory["attributes"]["src"].split(":")[0]), name, None,
+                         memory["width"] * memory["size"]))
     return keys
 
 
@@ -75,7 +84,8 @@ def read_counts(path):
         if fields.get("t") != "toggle":
             continue
         bit = fields["o"].rsplit(":", 1)[0]
-        counts[fields["f"]][bit] = counts[fields["f"]].get(bit, 0) + int(match.group(2))
+        path = source_file(fields["f"])
+        counts[path][bit] = counts[path].get(bit, 0) + int(match.group(2))
     if not counts:
         fail(f"no toggle points in {path}")
     return counts
@@ -129,7 +139,10 @@ def window_rate(keys, test, start_ns, end_ns):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    path = sys.argv[1] if len(sys.argv) > 1 else "design.json"
+    if not os.path.isfile(os.path.join(ROOT, path)):
+        fail(f"no design file {path}")
+    design = json.load(open(os.path.join(ROOT, path)))
     bench = design["bench"]
     keys = flop_keys(design)
 

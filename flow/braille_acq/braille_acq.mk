@@ -30,7 +30,7 @@ braille_acq_route_files :=
 braille_acq_fill_files :=
 # The routed partition's layout goes into the top's GDS; on preliminary views
 # the partition is streamed as an empty cell
-braille_acq_gds := $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),build/flow/acq_corr/results/asap7/acq_corr/base/6_final.gds)
+braille_acq_gds := $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),build/flow/acq_corr/results/asap7/acq_corr/eco/6_final.gds)
 braille_acq_final_files := flow/braille_acq/upper_layers.tcl flow/common/final_corners.tcl $(braille_acq_gds)
 
 $(eval $(call level,braille_acq))
@@ -42,7 +42,7 @@ $(braille_acq_prelim_views)/acq_corr_slow.lib:
 	$(MAKE) --no-print-directory prelim-views-acq_corr
 
 # The top's LEF of the partition, from the database that its views come from
-braille_acq_lef_source = $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),$(braille_acq_corr_base)/6_final.odb,$(braille_acq_corr_results)/$(braille_acq_corr_stem).odb)
+braille_acq_lef_source = $(if $(filter $(braille_acq_final_views),$(braille_acq_views)),build/flow/acq_corr/results/asap7/acq_corr/eco/6_final.odb,$(braille_acq_corr_results)/$(braille_acq_corr_stem).odb)
 $(braille_acq_lef): $(braille_acq_views)/acq_corr_slow.lib flow/braille_acq/partition_lef.tcl flow/braille_acq/abstract_lef.py
 	mkdir -p $(@D)
 	LEF_ODB=$(braille_acq_lef_source) LEF_OUT=$@ openroad -no_init -exit flow/braille_acq/partition_lef.tcl
@@ -123,9 +123,16 @@ prelim-views-acq_corr:
 # sign-off's extraction of the database before it, an incremental route of the changed
 # nets, then the final report and GDS. The first round's routes move paths that it saw
 # met (t19: the first round left one path at -10.0 ps and four slews), so a second round
-# repairs against the extraction of the first one's wires.
+# repairs against the extraction of the first one's wires. A round runs again only when
+# the script, its settings, the partition's views or the database before it change in
+# content.
 braille_acq_variants := build/flow/braille_acq/results/asap7/braille_acq
 braille_acq_eco := $(braille_acq_variants)/eco
+braille_acq_eco_settings := flow/common/eco.tcl flow/common/tree_balance.tcl $(braille_acq_lef) \
+	$(addprefix $(braille_acq_views)/,acq_corr_slow.lib acq_corr_fast.lib acq_corr_typ.lib)
+braille_acq_eco_inputs = $(braille_acq_eco_settings) $(addprefix $(braille_acq_variants)/$(1)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef)
+$(eval $(call content_stamp,$(braille_acq_work)/stamps/eco1/eco.sha,cat $(call braille_acq_eco_inputs,$(FLOW_VARIANT)) && $$(call section,$(braille_acq_config),ECO),$(braille_acq_results)/6_final.gds))
+$(eval $(call content_stamp,$(braille_acq_work)/stamps/eco/eco.sha,cat $(call braille_acq_eco_inputs,eco1) && $$(call section,$(braille_acq_config),ECO),$(braille_acq_variants)/eco1/6_final.gds))
 define braille_acq_eco_round
 	mkdir -p $(braille_acq_variants)/$(2) build/flow/braille_acq/logs/asap7/braille_acq/$(2) build/flow/braille_acq/reports/asap7/braille_acq/$(2)
 	signoff run signoff/braille_acq.toml --only parasitics -j $(NUM_CORES) -D corr_views=$(braille_acq_views) \
@@ -135,7 +142,9 @@ define braille_acq_eco_round
 		$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(2),$(braille_acq_orfs)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(2),$(braille_acq_orfs)) do-6_report do-gds
 endef
-.PHONY: eco-braille_acq
-eco-braille_acq: final-braille_acq
+$(braille_acq_variants)/eco1/6_final.gds: $(braille_acq_work)/stamps/eco1/eco.sha
 	$(call braille_acq_eco_round,$(FLOW_VARIANT),eco1)
+$(braille_acq_eco)/6_final.gds: $(braille_acq_work)/stamps/eco/eco.sha
 	$(call braille_acq_eco_round,eco1,eco)
+.PHONY: eco-braille_acq
+eco-braille_acq: $(braille_acq_eco)/6_final.gds

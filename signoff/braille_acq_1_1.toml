@@ -1,0 +1,165 @@
+# Braille-ACQ top level, release 1.1: the candidate flush as an ECO on the
+# routed release 1.0 top. Modes, budgets, crossings and macros are those of
+# the release 1.0 configuration; the design is the patched copy of the RTL.
+include = ["signoff/braille_acq.limits.toml", "signoff/braille_acq.bumps.toml"]
+design = "build/release_1_1/design.json"
+patience = 3
+
+[vars]
+top = "build/flow/braille_acq/results/asap7/braille_acq/flush"
+start = "build/flow/braille_acq/results/asap7/braille_acq/eco"
+corr_views = "build/flow/acq_corr/views"
+corr_lef = "build/flow/braille_acq/acq_corr_lef/acq_corr.lef"
+corr = "build/flow/acq_corr/results/asap7/acq_corr/eco"
+
+# The ECO's database, and the synthesis of the patched RTL that equiv proves it against
+[files]
+synth = "build/release_1_1/synth/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# The release 1.0 top is the start. Only what the change adds, removes or
+# resizes may differ, and the grid above the top's signal layers stays.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = []
+reason = "the cells that the flush logic adds, and those that it removes or resizes"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/braille_acq/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/braille_acq/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/braille_acq/bist.sdc"]
+
+# Budgets that the specification leaves to us. In shift the core clock is ten
+# times slower and every core port keeps its share of the cycle. The test
+# controls are timed like the core ports, and chain 37 like the ring ports.
+# In func and bist nobody samples the scan ports, so the neighbours take
+# only 100 ps of the cycle.
+[[timing.port]]
+name = ["smp_valid", "smp_data*", "res_ready"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["cand_valid", "cand_data*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["res_valid", "res_data*", "smp_ready", "cand_ready"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in[37]"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out[37]"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "mbist_en"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode", "mbist_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_out*", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# A neighbouring block's mid-size buffer drives each input, and each output
+# sees a neighbour's pin and a short wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req"]
+reason = "the ring's request line, taken into the core by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_regs.ack", "u_acq_regs.link_up"]
+reason = "the core's acknowledge and link lines, taken into the ring node by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "the request word, held from before the request line rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_acq_regs.resp_status", "u_acq_regs.resp_rdata"]
+reason = "the response word, written once with the acknowledge and held until the next request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asynchronous at the pin, and each is released by a reset synchronizer in each domain"
+
+# The candidate word's bits 18:0 are reserved
+[[allow]]
+what = "unread_input"
+names = ["cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]", "cand_data[6]", "cand_data[7]", "cand_data[8]", "cand_data[9]", "cand_data[10]", "cand_data[11]", "cand_data[12]", "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[16]", "cand_data[17]", "cand_data[18]"]
+reason = "the interface reserves candidate bits 18:0 and the queue ignores them"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and are stitched after global placement"
+
+# Memories and the partition
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "acq_corr"
+lef = "$corr_lef"
+gds = "$corr/6_final.gds"
+report = "build/signoff/acq_corr_1_1/report.json"
+lib = { slow = "$corr_views/acq_corr_slow.lib", typical = "$corr_views/acq_corr_typ.lib", fast = "$corr_views/acq_corr_fast.lib" }
