@@ -565,14 +565,19 @@ counted as kept.
 eco/flush_eco.tcl edits the 1.0 top's final database (variant eco) into
 variant flush. The flush logic (eco/flush_patch.v, mapped by ABC) joins the
 1.0 netlist at the D pins of the flops whose next state changes, so the 1.0
-logic stays and only feeds it. Nine flops are new: the flush command on the
-request word's gated clock and the eight bits of ``FLUSHES`` on the access
-strobe's leaf, all scan flops in the chain of the arm command. The
-``FLUSHES`` read merges into the last gate of each bit of the status read
-multiplexer, the top's worst path in 1.0, so that path meets no new gate.
-Timing is then repaired with no clock edit (no branch balance, sink move,
-leaf upsize or copy), only new and resized cells are placed, and the
-changed nets and their neighbours are routed again.
+logic stays and only feeds it. Ten flops are new: the flush command and the
+``FLUSHES`` select on the request word's gated clock, both decoded ahead of
+their capture like the arm, and the eight bits of ``FLUSHES`` on the access
+strobe's leaf, all scan flops in the chain of the arm command. The status
+read multiplexer is the top's worst path in 1.0 (address flops to
+``resp_rdata``, crossing the die twice), so the ``FLUSHES`` read loads none
+of its nets: its select is a flop of its own, and each bit's last gate is
+split so that the late multiplexer output keeps a gate as fast as before and
+the count joins the early inputs. New cells are placed at the centre of the
+cells that drive them, so a 1.0 net gets only a short branch. Timing is then
+repaired with no clock edit (no branch balance, sink move, leaf upsize or
+copy), only new and resized cells are placed, and the changed nets and their
+neighbours are routed again.
 
 =====================  ==============================  =====================================================
 level                  configuration                   contents

@@ -107,3 +107,12 @@ checks-1.1: signoff-braille_acq_1_1 own-checks-1.1
 ci-function-1.1: eco-source
 	signoff run signoff/braille_acq_1_1.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/braille_acq_1_1_function
 	signoff run signoff/acq_corr_1_1.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/acq_corr_1_1_function
+
+# Pictures of the ECO's cells on the routed top, for the run record
+.PHONY: picture-flush
+picture-flush:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(release_1_1_top)/6_final.odb PICTURE_STEM=$(abspath $(release_1_1_top))/flush \
+		openroad -gui -no_init eco/picture.tcl
+	mkdir -p doc/pictures
+	convert $(release_1_1_top)/flush_die.png -resize 800x -colors 32 doc/pictures/flush_eco_die.png
+	convert $(release_1_1_top)/flush_cells.png -resize 800x -colors 32 doc/pictures/flush_eco_cells.png

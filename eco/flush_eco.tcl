@@ -71,14 +71,15 @@ proc ::register {name} {
 }
 
 # New registers, named as the synthesis of the patched RTL names them
+set new_registers {u_acq_regs.flush_command u_acq_regs.flushes_selected u_acq_regs.flushes[0] u_acq_regs.flushes[1]
+                   u_acq_regs.flushes[2] u_acq_regs.flushes[3] u_acq_regs.flushes[4] u_acq_regs.flushes[5]
+                   u_acq_regs.flushes[6] u_acq_regs.flushes[7]}
 set synth [open $::env(ECO_SYNTH_NETLIST)]
 set netlist [read $synth]
 close $synth
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set added {}
-foreach register {u_acq_regs.flush_command u_acq_regs.flushes[0] u_acq_regs.flushes[1] u_acq_regs.flushes[2]
-                  u_acq_regs.flushes[3] u_acq_regs.flushes[4] u_acq_regs.flushes[5] u_acq_regs.flushes[6]
-                  u_acq_regs.flushes[7]} {
+foreach register $new_registers {
   set pattern "\\\\[string map {. \\. [ \\[ ] \\]} $register](\\\$_\[A-Z0-9_\]+_) "
   if {![regexp $pattern $netlist -> type]} {
     error "flush eco: the patched synthesis has no register $register"
@@ -104,7 +105,7 @@ set ports {
   regs_rst u_regs_reset.rst
   access u_acq_regs.access
   write u_acq_regs.write
-  address u_acq_regs.address
+  flushes_selected u_acq_regs.flushes_selected
   req_write u_ring_node.req_write
   req_addr u_ring_node.req_addr
   req_wdata_1 u_ring_node.req_wdata[1]
@@ -326,10 +327,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
 puts "flush eco: FLUSHES on the read multiplexer: [join $merged {, }]"
 puts "flush eco: [llength $added] cells added, $index of them the synthesized flush logic"
 
-# Clocks, scan enable and chain of the new flops. The flush command is captured with
-# the arm on the request word's gated clock, and the count runs on the leaf of the
-# access strobe that it counts, whose branch also clocks the register bank's reset
-# stage. The new flops go into the chain ahead of the arm command.
+# Clocks, scan enable and chain of the new flops. The flush command and the FLUSHES
+# select are captured with the arm on the request word's gated clock, and the count
+# runs on the leaf of the access strobe that it counts, whose branch also clocks the
+# register bank's reset stage. The new flops go into the chain ahead of the arm
+# command.
 set arm [::register u_acq_regs.arm_command]
 set strobe [::register u_acq_regs.access]
 set chain_in [[$arm findITerm SI] getNet]
@@ -348,11 +350,9 @@ set entry [::new_cell BUFx2_ASAP7_75t_R flush_eco_scan_entry $x $y]
 ::connect_pin $entry A $chain_in
 set chain_in [odb::dbNet_create $block flush_eco_scan_entry_net]
 ::connect_pin $entry Y $chain_in
-foreach register {u_acq_regs.flush_command u_acq_regs.flushes[0] u_acq_regs.flushes[1] u_acq_regs.flushes[2]
-                  u_acq_regs.flushes[3] u_acq_regs.flushes[4] u_acq_regs.flushes[5] u_acq_regs.flushes[6]
-                  u_acq_regs.flushes[7]} {
+foreach register $new_registers {
   set inst [::register $register]
-  set clock [expr {$register eq "u_acq_regs.flush_command" ? $arm : $strobe}]
+  set clock [expr {$register in {u_acq_regs.flush_command u_acq_regs.flushes_selected} ? $arm : $strobe}]
   [$inst findITerm CLK] connect [[$clock findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$arm findITerm SE] getNet]
   [$inst findITerm SI] connect $chain_in

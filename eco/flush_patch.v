@@ -9,14 +9,15 @@ module flush_patch (
     input  wire       regs_rst_n,
     input  wire       access_n,
     input  wire       write_n,
-    input  wire [7:0] address_n,
     input  wire       req_write_n,
     input  wire [7:0] req_addr_n,
     input  wire       req_wdata_1_n,
     input  wire       flush_command_n,
+    input  wire       flushes_selected_n,
     input  wire [7:0] flushes_n,
     input  wire       resp_status_1_next,
     output wire       flush_command_d,
+    output wire       flushes_selected_d,
     output wire [7:0] flushes_d,
     output wire       read_select,
     output wire [7:0] read_value,
@@ -42,12 +43,13 @@ module flush_patch (
     output wire [7:0] waiting_d
 );
 
-    // Register bank: the flush command beside the arm, its strobe and count, and FLUSHES at 0x09
+    // Register bank: the flush command and FLUSHES select beside the arm, the strobe and count
     wire [7:0] flushes = ~flushes_n;
     wire       flush = !access_n && !flush_command_n;
-    wire       at_flushes = !access_n && ~address_n == 8'h09;
+    wire       at_flushes = !access_n && !flushes_selected_n;
 
     assign flush_command_d = !req_write_n && ~req_addr_n == 8'h01 && !req_wdata_1_n;
+    assign flushes_selected_d = ~req_addr_n == 8'h09;
     assign flushes_d = !regs_rst_n ? 8'd0 : flush ? flushes + 8'd1 : flushes;
     assign read_select = at_flushes && write_n;
     assign read_value = flushes;

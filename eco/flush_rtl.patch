@@ -1,5 +1,5 @@
 diff --git a/rtl/top/acq_regs.sv b/rtl/top/acq_regs.sv
-index 76df8e5..bd7f849 100644
+index 76df8e5..bad558a 100644
 --- a/rtl/top/acq_regs.sv
 +++ b/rtl/top/acq_regs.sv
 @@ -27,7 +27,8 @@ module acq_regs (
@@ -20,16 +20,17 @@ index 76df8e5..bd7f849 100644
      localparam logic [15:0] CHIP_ID = 16'hac51;
  
      localparam logic [1:0]  STATUS_DONE = 2'b00;
-@@ -53,6 +55,8 @@ module acq_regs (
+@@ -53,6 +55,9 @@ module acq_regs (
      logic        arm_request;
      logic        arm_allowed;
      logic        arm_refused;
 +    logic        flush_command;
++    logic        flushes_selected;
 +    logic [7:0]  flushes;
      logic [15:0] read_value;
      logic        known;
  
-@@ -97,10 +101,12 @@ module acq_regs (
+@@ -97,10 +102,13 @@ module acq_regs (
      // The ring's request word goes into these registers, and only their clock
      // is gated, so that the crossing meets no gate that a core path also uses.
      // Hold buffers on a shared gate would eat into the crossing's 1 ns bound.
@@ -41,20 +42,22 @@ index 76df8e5..bd7f849 100644
 +    // held request word, so that the arm below is two registers here and the
 +    // snapshot writer's state: decoded after the register, the address and
 +    // the arm rule made one path that crossed the die three times (t18). The
-+    // flush likewise reaches the queue from two registers and stays off the
-+    // read multiplexer.
++    // flush likewise reaches the queue from two registers, and FLUSHES has a
++    // select of its own, so that its read loads neither the address flops nor
++    // the read multiplexer, which together make the top's worst path.
      clock_gate u_capture_gate (
          .clk          (clk),
          .enable       (capture),
-@@ -112,6 +118,7 @@ module acq_regs (
+@@ -112,6 +120,8 @@ module acq_regs (
          write <= req_write;
          address <= req_addr;
          arm_command <= req_write && req_addr == ADDR_CMD && req_wdata[0];
 +        flush_command <= req_write && req_addr == ADDR_CMD && req_wdata[1];
++        flushes_selected <= req_addr == ADDR_FLUSHES;
      end
  
      // Arm rule
-@@ -126,6 +133,16 @@ module acq_regs (
+@@ -126,6 +136,16 @@ module acq_regs (
              arm_refused <= !arm_allowed;
      end
  
@@ -71,14 +74,19 @@ index 76df8e5..bd7f849 100644
      // Register map
      always_comb begin
          known = 1'b1;
-@@ -138,6 +155,7 @@ module acq_regs (
-             ADDR_RESULTS: read_value = {8'd0, results};
-             ADDR_CAP_LO:  read_value = cap_start[15:0];
+@@ -140,6 +160,12 @@ module acq_regs (
              ADDR_CAP_HI:  read_value = cap_start[31:16];
-+            ADDR_FLUSHES: read_value = {8'd0, flushes};
              default:      known = 1'b0;
          endcase
++
++        // The multiplexer reads zero at 0x09, and the count is ORed onto it
++        if (flushes_selected) begin
++            known = 1'b1;
++            read_value = read_value | {8'd0, flushes};
++        end
      end
+ 
+     always_ff @(posedge clk) begin
 diff --git a/rtl/top/braille_acq.sv b/rtl/top/braille_acq.sv
 index e172c47..f5c703c 100644
 --- a/rtl/top/braille_acq.sv

@@ -1,24 +1,24 @@
 # Pictures of the flush ECO on the routed top: its cells over the whole die, and the
-# register bank's corner where most of them lie
+# box that holds them, with the new cells highlighted (flush logic and repair cells in
+# the first group, the new flops in the second)
 
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 
-# New cells in yellow, the new flops in red
 select -type Inst -name flush_eco_* -highlight 0
 select -type Inst -name u_acq_regs.flush* -highlight 1
 gui::clear_selections
 
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_STEM)_die.png
-
-# The box around the new flops and every flush cell within 100 um of them
-set x1 1e9
-set y1 1e9
-set x2 -1e9
-set y2 -1e9
+# The box around the new flops and the flush logic, the repair's cells aside, 10 um
+# wider on each side and inside the die
+set die [$block getDieArea]
+set x1 [$die xMax]
+set y1 [$die yMax]
+set x2 [$die xMin]
+set y2 [$die yMin]
 foreach inst [$block getInsts] {
-  if {[string match u_acq_regs.flush* [$inst getName]]} {
+  set name [$inst getName]
+  if {([string match flush_eco_* $name] && ![string match flush_eco_repair_* $name]) || [string match u_acq_regs.flush* $name]} {
     set box [$inst getBBox]
     set x1 [expr {min($x1, [$box xMin])}]
     set y1 [expr {min($y1, [$box yMin])}]
@@ -27,7 +27,14 @@ foreach inst [$block getInsts] {
   }
 }
 set scale [$block getDbUnitsPerMicron]
-set margin [expr {100 * $scale}]
-save_image -area [list [expr {($x1 - $margin) / $scale}] [expr {($y1 - $margin) / $scale}] \
-  [expr {($x2 + $margin) / $scale}] [expr {($y2 + $margin) / $scale}]] -width 1600 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_STEM)_regs.png
+set margin [expr {10 * $scale}]
+set area [list [expr {max($x1 - $margin, [$die xMin]) / double($scale)}] [expr {max($y1 - $margin, [$die yMin]) / double($scale)}] \
+  [expr {min($x2 + $margin, [$die xMax]) / double($scale)}] [expr {min($y2 + $margin, [$die yMax]) / double($scale)}]]
+puts "flush cells lie in $area"
+save_image -area $area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_STEM)_cells.png
+
+save_image -area [list 0 0 [expr {[$die xMax] / double($scale)}] [expr {[$die yMax] / double($scale)}]] -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} $::env(PICTURE_STEM)_die.png
+exit

@@ -24,8 +24,44 @@ gds = "$top/6_final.gds"
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = []
-reason = "the cells that the flush logic adds, and those that it removes or resizes"
+except = [
+  # Added: the ten new flops, each a new sink of the clock tree
+  "u_acq_regs.flush_command$_DFF_P_", "u_acq_regs.flushes_selected$_DFF_P_",
+  "u_acq_regs.flushes[0]$_SDFFE_PP0P_", "u_acq_regs.flushes[1]$_SDFFE_PP0P_",
+  "u_acq_regs.flushes[2]$_SDFFE_PP0P_", "u_acq_regs.flushes[3]$_SDFFE_PP0P_",
+  "u_acq_regs.flushes[4]$_SDFFE_PP0P_", "u_acq_regs.flushes[5]$_SDFFE_PP0P_",
+  "u_acq_regs.flushes[6]$_SDFFE_PP0P_", "u_acq_regs.flushes[7]$_SDFFE_PP0P_",
+  # Removed: the last gate of each bit of the status read multiplexer, which the
+  # FLUSHES read splits into two
+  "_15330_", "_15341_", "_15354_", "_15375_", "_15386_", "_15394_", "_15403_", "_15414_",
+  # Moved: two of the cells that the timing repair resized, which no longer fit
+  # their sites
+  "_19465_", "scan_out_buffer_35",
+]
+reason = "the flush adds ten flops and replaces the read multiplexer's last gates, and its timing repair resizes cells, two of which move; new cells need no entry, since nothing of the start is frozen at their sites"
+
+# The ECO's own targets: a change of about 1.5% of the top's 20,522 placed cells,
+# the eight multiplexer gates removed, and fewer nets routed again than the first
+# ECO round of release 1.0 (2,006)
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
 
 # Modes
 [[mode]]
