@@ -367,3 +367,80 @@ and the run that covers it.
      - signoff bench (15 of 15, cycles_per_four 10,242) and mutants (30 of
        30, 20 of 20); in t19 after its ECO, on the sign-off extraction,
        ``u_snapshot_writer.capturing`` meets setup by 173.3 ps (t18: -25.3)
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 adds the candidate flush as an ECO on the routed release 1.0
+top (Braille-ACQ plan, section Release 1.1). A reviewer who had no part in
+that plan read it with the requirements, the interface document and the RTL
+of the units that the change touches. Each row is a fault shown with its
+failing case and the fix that the plan took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - The 1.1 top's ``levels`` check fails. The partition's bench runs in
+       the top, so the only ``acq_corr`` pass in the build is on the 1.0
+       RTL, and signing the partition off again on the patched copy would
+       make the 1.0 top's ``levels`` read the wrong report.
+     - medium
+     - A partition configuration of its own for release 1.1
+       (signoff/acq_corr_1_1.toml) runs the patched bench on the unchanged
+       1.0 layout, with netlist, placement and every layer frozen. The 1.1
+       top names that report for its ``acq_corr`` macro, and the 1.0 top
+       keeps reading build/signoff/acq_corr.
+     - one ``make signoff`` with SIGNOFF PASS for the partition and both tops,
+       each top's ``levels`` naming its own partition report (the release
+       1.1 run; on the release 1.0 build, e01 with the 1.1 partition run)
+   * - R37
+     - The ``[frozen]`` table fails on the ECO's own edits. The flush adds a
+       capture flop on the register bank's gated clock, a new sink, while
+       the 1.0 ECO script moves sinks, upsizes and copies leaf drivers, lets
+       resized cells move, and routes again every net beside a changed cell
+       (1,685 in release 1.0). M7 carries signals beside its straps, so the
+       grid can't be held on M7.
+     - medium
+     - The ECO is a script of its own (eco/flush_eco.tcl) with no clock
+       edit: no branch balance, sink move, leaf upsize or copy. The except
+       list names what the change adds and what its repair adds or resizes,
+       with their reasons. The grid is held on V7, M8, V8 and M9. The nets
+       routed again are a recorded figure. The new flops are scan flops in
+       the chain of the arm command. The FLUSHES read has a select flop of
+       its own, so the address flops of the worst path get no new load.
+     - ``signoff run --only frozen,clocks,placement`` on the ECO's database
+       (e01: frozen 11 of 11, clocks and placement pass); the ECO log, which
+       prints no sink move, leaf upsize or split; own ``scan-shift`` with
+       the new flops in their chain
+   * - R38
+     - A flush whose response a ring reset drops leaves no trace, since
+       ``PENDING``, ``STATUS`` and ``RESULTS`` move with traffic anyway.
+       Writing it again drops the new search's candidates, and not writing
+       it runs stale ones whose tags the new search may reuse.
+     - low
+     - A read-only ``FLUSHES`` count at 0x09 (8 bits, wrapping, cleared by a
+       core reset), which software reads before and after. A read of 0x09
+       also tells release 1.1 (status 00) from 1.0 (status 10).
+     - bench run ``flush``, ring reset part: a ring reset in each ring cycle
+       of a flush access while candidates stream in, ``FLUSHES`` deciding
+       the repeat, and one result for every candidate taken after the
+       flush
+   * - R39
+     - A directed test that the reviewer asked for, not a fault of the
+       plan. In 1.0 the queue's occupancy still counts a read planned in the
+       cycle before, and its holding flag does not see a planned read, so a
+       flush that only cleared the occupancy would underflow it and hold
+       ``cand_ready`` low, or leave ``PENDING`` one low.
+     - --
+     - The flush keeps a read planned before its cycle, cancels one planned
+       in its cycle, and closes the pointers up behind the kept read.
+     - bench run ``flush``, read part: a flush in P, P + 1 to P + 4, in the
+       scaler and across a job's load, checking ``PENDING``, ``cand_ready``
+       and the results

@@ -33,6 +33,7 @@ r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0   
 r11   2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
 r12   770d875     ECO, final     +14.1      0          +9.7       --        0      7,266
 rel   155c098     ECO, final     +14.1      0          +9.7       --        0      7,266
+e01   4c5f05d     1.1 sign-off   +14.1      0          +9.7       --        0      7,266 (rel's layout)
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -58,6 +59,8 @@ Records
   ECO and sign-off included: SIGNOFF PASS.
 - release_1_0.rst: the release run, ``make -j2 signoff`` and ``make handoff`` from a clean
   checkout of 155c098: SIGNOFF PASS at both levels, every own check passes.
+- e01_flush_eco.rst: release 1.1's flush ECO on the release build's top and the 1.1
+  partition configuration on its layout: SIGNOFF PASS for both, at smaller margins.
 
 Runs of braille_acq
 ===================
@@ -113,6 +116,7 @@ rel   155c098     global route   +5.5       0          +19.7      0%        --  
 rel   155c098     final          -6.6       -0.007     -3.6       0%        0      --
 rel   155c098     ECO 1, final   +19.3      0          +16.2      --        0      --
 rel   155c098     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (20,522 placed)
+e01   4c5f05d     flush ECO      +12.7      0          +9.3       --        0      2,789
 ====  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
