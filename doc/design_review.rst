@@ -399,7 +399,8 @@ failing case and the fix that the plan took.
        keeps reading build/signoff/acq_corr.
      - one ``make signoff`` with SIGNOFF PASS for the partition and both tops,
        each top's ``levels`` naming its own partition report (the release
-       1.1 run; on the release 1.0 build, e01 with the 1.1 partition run)
+       1.1 run: ``acq_corr``, ``acq_corr_1_1``, ``braille_acq`` and
+       ``braille_acq_1_1`` pass, ``levels`` passes at both tops)
    * - R37
      - The ``[frozen]`` table fails on the ECO's own edits. The flush adds a
        capture flop on the register bank's gated clock, a new sink, while
@@ -416,7 +417,8 @@ failing case and the fix that the plan took.
        the chain of the arm command. The FLUSHES read has a select flop of
        its own, so the address flops of the worst path get no new load.
      - ``signoff run --only frozen,clocks,placement`` on the ECO's database
-       (e01: frozen 11 of 11, clocks and placement pass); the ECO log, which
+       (e01 and the release 1.1 run: frozen 11 of 11, clocks and placement
+       pass); the ECO log, which
        prints no sink move, leaf upsize or split; own ``scan-shift`` with
        the new flops in their chain
    * - R38

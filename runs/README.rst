@@ -13,28 +13,29 @@ on, rows after the clock tree are read with the built tree, the final row
 with the extracted parasitics at each corner; overflow is then the global
 router's, and DRC the detailed router's count.
 
-====  ==========  =============  =========  =========  =========  ========  =====  ================
-run   commit      stage          WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC    area (um2)
-====  ==========  =============  =========  =========  =========  ========  =====  ================
-r01   af46d3d     synthesis      --         --         --         --        --     7,348 (57,998 cells)
-r02   af46d3d     detail place   -13.3      -0.027     +2.0       --        --     --
-r03   818e8c8     detail place   +6.8       0          +0.9       4.4%      --     7,122
-r04   fe00948     detail place   +1.0       0          +1.4       4.5%      --     7,077
-r05   6a695d0     detail place   +43.8      0          +5.3       4.8%      --     6,822
-r06   6a695d0     detail place   +44.1      0          +7.0       --        --     6,822
-r07   3945eb8     clock tree     +77.5      0          +10.0      --        --     --
-r07   3945eb8     final          +28.4      0          +6.7       0         0      7,195 (50,853 cells)
-r08   e902743     clock tree     +90.0      0          +8.6       --        --     --
-r08   e902743     final          +20.0      0          +6.0       0         0      7,231 (48,702 at synthesis)
-r09   c504c1c     final          -16.7      -0.031     +3.2       0         0      --
-r10   9ed8cb6     clock tree     +75.3      0          +10.0      --        --     --
-r10   9ed8cb6     final          +26.4      0          +7.4       0         0      7,288 (48,670 at synthesis)
-r10   01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
-r11   2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
-r12   770d875     ECO, final     +14.1      0          +9.7       --        0      7,266
-rel   155c098     ECO, final     +14.1      0          +9.7       --        0      7,266
-e01   4c5f05d     1.1 sign-off   +14.1      0          +9.7       --        0      7,266 (rel's layout)
-====  ==========  =============  =========  =========  =========  ========  =====  ================
+======  ==========  =============  =========  =========  =========  ========  =====  ================
+run     commit      stage          WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC    area (um2)
+======  ==========  =============  =========  =========  =========  ========  =====  ================
+r01     af46d3d     synthesis      --         --         --         --        --     7,348 (57,998 cells)
+r02     af46d3d     detail place   -13.3      -0.027     +2.0       --        --     --
+r03     818e8c8     detail place   +6.8       0          +0.9       4.4%      --     7,122
+r04     fe00948     detail place   +1.0       0          +1.4       4.5%      --     7,077
+r05     6a695d0     detail place   +43.8      0          +5.3       4.8%      --     6,822
+r06     6a695d0     detail place   +44.1      0          +7.0       --        --     6,822
+r07     3945eb8     clock tree     +77.5      0          +10.0      --        --     --
+r07     3945eb8     final          +28.4      0          +6.7       0         0      7,195 (50,853 cells)
+r08     e902743     clock tree     +90.0      0          +8.6       --        --     --
+r08     e902743     final          +20.0      0          +6.0       0         0      7,231 (48,702 at synthesis)
+r09     c504c1c     final          -16.7      -0.031     +3.2       0         0      --
+r10     9ed8cb6     clock tree     +75.3      0          +10.0      --        --     --
+r10     9ed8cb6     final          +26.4      0          +7.4       0         0      7,288 (48,670 at synthesis)
+r10     01f06f1     ECO, final     +24.9      0          +6.7       --        0      7,315
+r11     2aae1a8     ECO, final     +25.8      0          +9.1       --        0      7,319
+r12     770d875     ECO, final     +14.1      0          +9.7       --        0      7,266
+rel     155c098     ECO, final     +14.1      0          +9.7       --        0      7,266
+e01     4c5f05d     1.1 sign-off   +14.1      0          +9.7       --        0      7,266 (rel's layout)
+rel1.1  d8ac43b     ECO, final     +14.1      0          +9.7       --        0      7,266
+======  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
 -------
@@ -61,6 +62,9 @@ Records
   checkout of 155c098: SIGNOFF PASS at both levels, every own check passes.
 - e01_flush_eco.rst: release 1.1's flush ECO on the release build's top and the 1.1
   partition configuration on its layout: SIGNOFF PASS for both, at smaller margins.
+- release_1_1.rst: the release 1.1 run, ``make -j3 signoff`` from a clean checkout of
+  d8ac43b (release 1.0 rebuilt exactly, then the flush ECO), ``signoff run --release`` on
+  both 1.1 configurations and ``make handoff``.
 
 Runs of braille_acq
 ===================
@@ -71,53 +75,55 @@ functional constraints; hold is the worst hold slack, read at the slow corner
 up to t04 and at the fast corner from t05. Area is the top's own standard
 cells, with the partitions and SRAMs left out.
 
-====  ==========  =============  =========  =========  =========  ========  =====  ================
-run   commit      stage          WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC    area (um2)
-====  ==========  =============  =========  =========  =========  ========  =====  ================
-t01   57c8fe7     detailed pl.   -161       -1.15      +22        40%       --     2,211 (12,249 cells)
-t02   9196b7a     detailed pl.   -185       -0.80      +21        40%       --     --
-t03   9196b7a     detailed pl.   -54        -0.52      +21        40%       --     --
-t04   b79f03f     detailed pl.   +1.5       0          +22        40%       --     --
-t05   b79f03f     detailed pl.   +1.1       0          +1.8       39%       --     1,757 (12,239 cells)
-t06   27462ce     detailed pl.   -139       -2.06      +3.5       --        --     --
-t07   643a9f9     detailed pl.   +10.3      0          +3.7       39%       --     1,789 (12,573 cells)
-t08   9baad43     detailed pl.   +23.2      0          +3.7       39%       --     1,788 (12,623 cells)
-t09   86c97bc     detailed pl.   +9.0       0          +3.0       39%       --     1,806 (12,647 cells)
-t10   0800a3e     clock tree     +7.7       0          +18.4      --        --     2,256 (25,313 cells)
-t12   5d15342     clock tree     +8.8       0          +16.2      --        --     2,243 (25,282 cells)
-t12   1e89ab5     global route   +1.9       0          +20.0      0%        --     2,434 (27,784 cells)
-t13   ce6f2af     clock tree     0.0        0          +17.7      --        --     --
-t13   ce6f2af     global route   -23.5      -0.11      --         0%        --     --
-t14   abe1e16     clock tree     +1.0       0          +20.0      --        --     --
-t14   abe1e16     global route   +5.1       0          +20.0      0%        --     --
-t14   abe1e16     detailed rt.   --         --         --         --        --     -- (route stopped, DRT-0255)
-t15   105c3ea     clock tree     +0.3       0          +19.8      --        --     --
-t15   105c3ea     global route   +5.5       0          +20.2      0%        --     --
-t15   105c3ea     final          -56.6      -0.64      -28.9      0%        46     --
-t15   a18fee8     ECO, final     -118.3     -0.22      +11.3      --        46     --
-tr1   00fce02     global route   +2.5       0          +20.0      0%        --     --
-p1    00fce02     global route   --         --         --         53 tiles  --     --
-p2    bdb343b     global route   --         --         --         72 tiles  --     --
-p3    1c48c72     global route   +9.4       0          +20.0      0%        --     --
-t16   1c48c72     clock tree     -17.2      -0.02      +19.2      --        --     --
-t16   1c48c72     global route   +2.7       0          +17.5      0%        --     --
-t16   1c48c72     final          +13.7      0          -8.5       0%        160    --
-t17   dcc3869     global route   +1.9       0          +19.9      0%        --     --
-t17   dcc3869     final          -25.2      -0.07      +6.5       0%        462    --
-t17   dcc3869     ECO, final     -36.0      -0.12      +13.2      --        462    --
-t18   ec43125     global route   +1.9       0          +19.9      0%        --     --
-t18   ec43125     detailed rt.   --         --         --         --        0      --
-t18   7dc7190     ECO trial      --         --         --         --        --     -- (stopped, out of memory)
-t19   802b53e     global route   +0.5       0          --         0%        --     --
-t19   802b53e     final          -27.3      -0.45      --         0%        0      --
-t19   770d875     ECO 1, final   -10.0      -0.01      +18.2      --        0      --
-t19   49c38f9     ECO 2, final   +11.8      0          +19.7      --        0      --
-rel   155c098     global route   +5.5       0          +19.7      0%        --     --
-rel   155c098     final          -6.6       -0.007     -3.6       0%        0      --
-rel   155c098     ECO 1, final   +19.3      0          +16.2      --        0      --
-rel   155c098     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (20,522 placed)
-e01   4c5f05d     flush ECO      +12.7      0          +9.3       --        0      2,789
-====  ==========  =============  =========  =========  =========  ========  =====  ================
+======  ==========  =============  =========  =========  =========  ========  =====  ================
+run     commit      stage          WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC    area (um2)
+======  ==========  =============  =========  =========  =========  ========  =====  ================
+t01     57c8fe7     detailed pl.   -161       -1.15      +22        40%       --     2,211 (12,249 cells)
+t02     9196b7a     detailed pl.   -185       -0.80      +21        40%       --     --
+t03     9196b7a     detailed pl.   -54        -0.52      +21        40%       --     --
+t04     b79f03f     detailed pl.   +1.5       0          +22        40%       --     --
+t05     b79f03f     detailed pl.   +1.1       0          +1.8       39%       --     1,757 (12,239 cells)
+t06     27462ce     detailed pl.   -139       -2.06      +3.5       --        --     --
+t07     643a9f9     detailed pl.   +10.3      0          +3.7       39%       --     1,789 (12,573 cells)
+t08     9baad43     detailed pl.   +23.2      0          +3.7       39%       --     1,788 (12,623 cells)
+t09     86c97bc     detailed pl.   +9.0       0          +3.0       39%       --     1,806 (12,647 cells)
+t10     0800a3e     clock tree     +7.7       0          +18.4      --        --     2,256 (25,313 cells)
+t12     5d15342     clock tree     +8.8       0          +16.2      --        --     2,243 (25,282 cells)
+t12     1e89ab5     global route   +1.9       0          +20.0      0%        --     2,434 (27,784 cells)
+t13     ce6f2af     clock tree     0.0        0          +17.7      --        --     --
+t13     ce6f2af     global route   -23.5      -0.11      --         0%        --     --
+t14     abe1e16     clock tree     +1.0       0          +20.0      --        --     --
+t14     abe1e16     global route   +5.1       0          +20.0      0%        --     --
+t14     abe1e16     detailed rt.   --         --         --         --        --     -- (route stopped, DRT-0255)
+t15     105c3ea     clock tree     +0.3       0          +19.8      --        --     --
+t15     105c3ea     global route   +5.5       0          +20.2      0%        --     --
+t15     105c3ea     final          -56.6      -0.64      -28.9      0%        46     --
+t15     a18fee8     ECO, final     -118.3     -0.22      +11.3      --        46     --
+tr1     00fce02     global route   +2.5       0          +20.0      0%        --     --
+p1      00fce02     global route   --         --         --         53 tiles  --     --
+p2      bdb343b     global route   --         --         --         72 tiles  --     --
+p3      1c48c72     global route   +9.4       0          +20.0      0%        --     --
+t16     1c48c72     clock tree     -17.2      -0.02      +19.2      --        --     --
+t16     1c48c72     global route   +2.7       0          +17.5      0%        --     --
+t16     1c48c72     final          +13.7      0          -8.5       0%        160    --
+t17     dcc3869     global route   +1.9       0          +19.9      0%        --     --
+t17     dcc3869     final          -25.2      -0.07      +6.5       0%        462    --
+t17     dcc3869     ECO, final     -36.0      -0.12      +13.2      --        462    --
+t18     ec43125     global route   +1.9       0          +19.9      0%        --     --
+t18     ec43125     detailed rt.   --         --         --         --        0      --
+t18     7dc7190     ECO trial      --         --         --         --        --     -- (stopped, out of memory)
+t19     802b53e     global route   +0.5       0          --         0%        --     --
+t19     802b53e     final          -27.3      -0.45      --         0%        0      --
+t19     770d875     ECO 1, final   -10.0      -0.01      +18.2      --        0      --
+t19     49c38f9     ECO 2, final   +11.8      0          +19.7      --        0      --
+rel     155c098     global route   +5.5       0          +19.7      0%        --     --
+rel     155c098     final          -6.6       -0.007     -3.6       0%        0      --
+rel     155c098     ECO 1, final   +19.3      0          +16.2      --        0      --
+rel     155c098     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (20,522 placed)
+e01     4c5f05d     flush ECO      +12.7      0          +9.3       --        0      2,789
+rel1.1  d8ac43b     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (release 1.0 top)
+rel1.1  d8ac43b     flush ECO      +12.7      0          +9.3       --        0      2,789
+======  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,
 and the overflow is that of the global route itself.
