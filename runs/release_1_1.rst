@@ -88,8 +88,8 @@ wrote in runs/signoff.csv. Lines of the top's run::
     acq_corr_1_1 (11:05 to 11:31, four threads)
     SIGNOFF PASS acq_corr_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-    braille_acq_1_1 (TOP_RELEASE_TIMES)
-    TOP_RELEASE_LINE
+    braille_acq_1_1 (14:12 to 14:54, six threads)
+    SIGNOFF PASS braille_acq_1_1: 31 passed; not applicable: antenna, rebuilt, faults
 
 Own checks on the 1.1 top, all PASS: four-state (0 of 6, on the patched
 RTL), toggle ratio 1.265 (patched RTL), scan shift (38 chains of 56 to 860
