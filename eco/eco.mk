@@ -21,6 +21,12 @@ eco-source:
 	rsync -c $(release_1_1)/scratch/design.json $(release_1_1)/scratch/acq_corr.json $(release_1_1)/
 	rm -rf $(release_1_1)/scratch
 
+# A planted flush fault over the patched copy, for the faults check:
+# make fault-source FAULT=tests/faults/NAME.patch
+.PHONY: fault-source
+fault-source: eco-source
+	patch -s -p1 -N --batch -d $(release_1_1_src) <$(FAULT)
+
 # Synthesis of the patched RTL by the top's own flow settings. equiv proves the ECO's
 # netlist against it, and the ECO names its new registers after it.
 release_1_1_synth := $(release_1_1)/synth
@@ -105,8 +111,8 @@ checks-1.1: signoff-braille_acq_1_1 own-checks-1.1
 # CI: the release 1.1 bench on the patched copy, at both levels
 .PHONY: ci-function-1.1
 ci-function-1.1: eco-source
-	signoff run signoff/braille_acq_1_1.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/braille_acq_1_1_function
-	signoff run signoff/acq_corr_1_1.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/acq_corr_1_1_function
+	signoff run signoff/braille_acq_1_1.toml --only lock,design,bench -j $(CI_FUNCTION_CORES) --out build/ci/braille_acq_1_1_function
+	signoff run signoff/acq_corr_1_1.toml --only lock,design,bench -j $(CI_FUNCTION_CORES) --out build/ci/acq_corr_1_1_function
 
 # Pictures of the ECO's cells on the routed top, for the run record
 .PHONY: picture-flush

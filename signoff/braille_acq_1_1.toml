@@ -199,3 +199,50 @@ lef = "$corr_lef"
 gds = "$corr/6_final.gds"
 report = "build/signoff/acq_corr_1_1/report.json"
 lib = { slow = "$corr_views/acq_corr_slow.lib", typical = "$corr_views/acq_corr_typ.lib", fast = "$corr_views/acq_corr_fast.lib" }
+
+# Planted faults in the flush logic, each a patch over the patched copy
+[[fault]]
+name = "flush_drops_planned_read"
+build = "make -s fault-source FAULT=tests/faults/flush_drops_planned_read.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_keeps_read_in_f"
+build = "make -s fault-source FAULT=tests/faults/flush_keeps_read_in_f.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_keeps_port_register"
+build = "make -s fault-source FAULT=tests/faults/flush_keeps_port_register.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_drops_taken_in_f"
+build = "make -s fault-source FAULT=tests/faults/flush_drops_taken_in_f.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_pending_one_more"
+build = "make -s fault-source FAULT=tests/faults/flush_pending_one_more.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_pending_one_less"
+build = "make -s fault-source FAULT=tests/faults/flush_pending_one_less.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_empty_not_counted"
+build = "make -s fault-source FAULT=tests/faults/flush_empty_not_counted.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_full_ready_low"
+build = "make -s fault-source FAULT=tests/faults/flush_full_ready_low.patch"
+fails = "bench:run/test=flush"
+
+[[fault]]
+name = "flush_before_arm"
+build = "make -s fault-source FAULT=tests/faults/flush_before_arm.patch"
+fails = "bench:run/test=flush"
+
