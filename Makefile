@@ -196,28 +196,38 @@ $(acq_corr_views)/acq_corr_slow.lib: $(acq_corr_eco)/6_final.gds
 	cp $(acq_corr_eco)/acq_corr_slow.lib $(acq_corr_views)/
 
 # CI entry: model, bench and mutants at both levels, the release 1.1 bench, the partition through
-# placement with its checks, and the early sign-off checks of both levels
-ci_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-function-1.1 ci-acq_corr ci-braille_acq
-.PHONY: ci ci-steps $(ci_steps)
+# placement with its checks, and the early sign-off checks of both levels. The checks of the
+# sources and the flow share nothing, so they run in two lanes side by side: the function lane
+# on seven threads and the flow lane on eight, whose placement repeats only at a fixed count.
+ci_function_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-function-1.1
+ci_flow_steps := ci-acq_corr ci-braille_acq
+ci_steps := $(ci_function_steps) $(ci_flow_steps)
+CI_FUNCTION_CORES ?= 7
+.PHONY: ci ci-steps ci-lanes $(ci_steps)
 
 # pytest runs each step as a test (.ci/test_steps.py), all of them whatever
-# fails; its summary and then the line "ci: N passed, N failed" close the output
+# fails; its summary, each step's time and then the line "ci: N passed, N failed"
+# close the output
 ci:
 	@mkdir -p build/ci
-	@python3 -m pytest -s -v -p no:cacheprovider --junitxml=build/ci/steps.xml .ci/test_steps.py; \
+	@python3 -m pytest -s -v -p no:cacheprovider --durations=0 --junitxml=build/ci/steps.xml .ci/test_steps.py; \
 	status=$$?; python3 .ci/ci_count.py build/ci/steps.xml && test $$status -eq 0
 
 ci-steps:
 	@echo $(ci_steps)
 
+ci-lanes:
+	@echo $(ci_function_steps)
+	@echo $(ci_flow_steps)
+
 ci-model:
 	python3 model/check_model.py
 
 ci-function-braille_acq:
-	signoff run signoff/braille_acq.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/braille_acq_function
+	signoff run signoff/braille_acq.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/ci/braille_acq_function
 
 ci-function-acq_corr:
-	signoff run signoff/acq_corr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/acq_corr_function
+	signoff run signoff/acq_corr.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out build/ci/acq_corr_function
 
 ci-braille_acq: synth-braille_acq
 	signoff run signoff/braille_acq.toml --early $(braille_acq_results)/1_2_yosys.v --out build/ci/braille_acq_early
