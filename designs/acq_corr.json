@@ -57,7 +57,7 @@
       "+test=sustained",
       "+test=virus",
       "+test=mbist",
-      "+test=mbist_fault",
+      "+test=mbist_fault +mbist_fault=snap3,queue,result,corr0.g_sram[0],corr0.g_sram[1],corr1.g_sram[1],corr2.g_sram[0],corr3.g_sram[1]",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=fifo_full",

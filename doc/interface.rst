@@ -139,7 +139,9 @@ specified, so a user matches results to candidates by tag.
 The result FIFO holds 128 results. A pass starts only while the FIFO's free
 entries, less the results of jobs already started, are at least four. With
 ``res_ready`` held low the FIFO fills, passes stop, the queue fills and
-``cand_ready`` falls; no result is ever lost.
+``cand_ready`` falls; no result is ever lost. A pass that waits only for
+this rule starts at most 260 cycles after the result transfer that makes the
+rule hold.
 
 Configuration ring
 ------------------

@@ -203,7 +203,8 @@ def check_vectors(folder):
         print(f"vectors: {folder} not found, skipped")
         return
     sets = [("basic", "snap", ""), ("fifo", "../basic/snap", ""), ("edges", "snap", ""), ("virus", "snap", ""),
-            ("rearm", "snapA", "A"), ("rearm", "snapB", "B")]
+            ("rearm", "snapA", "A"), ("rearm", "snapB", "B"), ("skip", "../edges/snap", ""),
+            ("tie", "../edges/snap", "")]
     count = 0
     for name, snap, suffix in sets:
         case = folder / name

@@ -1,6 +1,7 @@
 """Writes the test vectors under tests/cases from the reference model."""
 
 import argparse
+import dataclasses
 import pathlib
 
 import numpy as np
@@ -205,6 +206,68 @@ def edges_snapshot(delays):
     return sn.make_snapshot(satellites, EDGE_SEED)
 
 
+# skip
+def skip_change(low, high, dopp, delays):
+    """Phase fields on both sides of the first change of the skip bit from low to high."""
+    before = am.scale(am.cand_word(0, 1, low % 65472, dopp), delays).skip
+    for field in range(low + 1, high):
+        if am.scale(am.cand_word(0, 1, field % 65472, dopp), delays).skip != before:
+            return (field - 1) % 65472, field % 65472
+    raise ValueError(f"skip does not change between phase fields {low} and {high}")
+
+
+def skip_probes(delays):
+    """The centre delay just before and after half the code and the code end, where the skip
+    bit changes, at both ends of the Doppler range."""
+    half = 65472 // 2
+    below_half, past_half = skip_change(half - 40, half + 40, 40000, delays)
+    before_end, past_end = skip_change(-40, 40, -40000, delays)
+    labels = [
+        ("centre just before half the code", am.cand_word(0, 6, below_half, 40000)),
+        ("centre just past half the code", am.cand_word(0, 13, past_half, 40000)),
+        ("centre just before the code end", am.cand_word(0, 22, before_end, -40000)),
+        ("centre just past the code end", am.cand_word(0, 29, past_end, -40000)),
+    ]
+    return [(label, retag(word, 112 + k)) for k, (label, word) in enumerate(labels)]
+
+
+def flipped_skip(samples, word, delays):
+    """Result of a candidate with its skip bit inverted."""
+    job = am.scale(word, delays)
+    job = dataclasses.replace(job, skip=1 - job.skip)
+    return am.peak_search(am.correlate(samples[0], samples[1], job), job).word()
+
+
+# tie
+# Pattern order of the partition's peak search, which scores the pairs 0/3, 1/2, 4/7 and 5/6 in turn
+SCORE_ORDER = (0, 3, 1, 2, 4, 7, 5, 6)
+
+# Candidates for PRNs absent from the edges snapshot whose peak cell reaches its magnitude first
+# with pattern 3 or 7 and then again with a lower pattern of a later pair. Such ties come about once
+# in some 5,000 candidates, too rarely to search for on every run, so we keep those that a sweep at
+# +15,000 Hz in phase steps of 64 found for each DELAYS, as (PRN, phase field), 3 first and then 7.
+TIE_DOPP = 15000
+TIE_CANDS = {
+    28: ((2, 5312), (1, 55744)),
+    30: ((6, 64768), (7, 37120)),
+    32: ((4, 65024), (2, 15104)),
+}
+
+
+def tie_probes(delays):
+    return [("tie", am.cand_word(116 + k, prn, phase, TIE_DOPP)) for k, (prn, phase) in enumerate(TIE_CANDS[delays])]
+
+
+def first_scored(samples, word, delays):
+    """Pattern of the peak cell that first reaches its magnitude in the scoring order."""
+    job = am.scale(word, delays)
+    stored = am.correlate(samples[0], samples[1], job)
+    result = am.peak_search(stored, job)
+    combined = np.abs(am.PATTERN_SIGNS @ stored[result.bin, result.delay])
+    values = combined.max(axis=1) + (combined.min(axis=1) >> 1)
+    return next(p for p in SCORE_ORDER if values[p] == result.peak)
+
+
 # virus
 # All four partitions run the same job, so that one stream can be the worst case for each of them
 VIRUS_CAND = am.cand_word(0, 1, 0, 40000)
@@ -308,6 +371,19 @@ def write_all(out, delays):
     _, probes = edges_satellites(delays)
     write_snapshot(out / "edges" / "snap.hex", beats)
     write_results(out / "edges", "", sn.unpack(beats), probes, delays)
+
+    # The skip case runs on the snapshot of edges, and each result must tell the skip bit
+    probes = skip_probes(delays)
+    results = write_results(out / "skip", "", sn.unpack(beats), probes, delays)
+    for (_, word), result in zip(probes, results):
+        assert (result ^ flipped_skip(sn.unpack(beats), word, delays)) & ((1 << 57) - 1)
+
+    samples = sn.unpack(beats)
+    probes = tie_probes(delays)
+    results = write_results(out / "tie", "", samples, probes, delays)
+    # A partition that kept the first pattern to reach the peak would report another
+    for k, ((_, word), result) in enumerate(zip(probes, results)):
+        assert first_scored(samples, word, delays) == (3, 7)[k] != result & 7
 
     beats = virus_snapshot(delays)
     write_snapshot(out / "virus" / "snap.hex", beats)

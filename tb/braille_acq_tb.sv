@@ -17,6 +17,10 @@ module braille_acq_tb;
     localparam logic [7:0] REG_CAP_HI = 8'h06;
     localparam logic [15:0] ID_VALUE = 16'hAC51;
 
+    function automatic bit mapped(logic [7:0] address);
+        return address <= REG_CAP_HI;
+    endfunction
+
     // STATUS bits
     localparam int ST_VALID = 0;
     localparam int ST_CAPTURE = 1;
@@ -707,7 +711,10 @@ module braille_acq_tb;
         expect_idle();
     endtask
 
-    task automatic test_mbist(bit planted);
+    // Longer than a whole BIST run, so that an engine that starts over shows on mbist_done
+    localparam int BIST_HOLD = 3300;
+
+    task automatic test_mbist(bit planted, int hold = 50);
         longint deadline;
         core_cycles(20);
         if (mbist_done)
@@ -729,7 +736,7 @@ module braille_acq_tb;
             fail($sformatf("mbist_fail %b at mbist_done, expected %b", mbist_fail, planted));
         $display("BIST finished after %0d cycles, fail %b", cycle, mbist_fail);
 
-        repeat (50) begin
+        repeat (hold) begin
             @(negedge clk);
             if (!mbist_done || mbist_fail != planted)
                 fail("mbist_done or mbist_fail changed while mbist_en was high");
@@ -742,6 +749,24 @@ module braille_acq_tb;
         @(negedge clk);
         if (mbist_done || mbist_fail)
             fail("mbist_done or mbist_fail still high after mbist_en fell");
+    endtask
+
+    // One BIST run for each name in +mbist_fault, with the fault planted only in
+    // the macros whose path holds that name, so that every engine must raise mbist_fail
+    task automatic test_mbist_faults();
+        string names;
+        int from;
+        if (!$value$plusargs("mbist_fault=%s", names)) begin
+            test_mbist(1'b1);
+            return;
+        end
+        from = 0;
+        for (int i = 0; i <= names.len(); i++)
+            if (i == names.len() || names[i] == ",") begin
+                $display("fault in %s", names.substr(from, i - 1));
+                test_mbist(1'b1);
+                from = i + 1;
+            end
     endtask
 
     task automatic test_reset_core();
@@ -956,6 +981,13 @@ module braille_acq_tb;
         if (cands_taken - FIFO_DEPTH < QUEUE_DEPTH || cands_taken - FIFO_DEPTH > QUEUE_DEPTH + PARTITIONS)
             fail($sformatf("%0d candidates pending when cand_ready fell", cands_taken - FIFO_DEPTH));
 
+        // Four results taken make room for one pass, which starts at once
+        res_ready_want = 1'b1;
+        wait (results_taken >= PARTITIONS);
+        res_ready_want = 1'b0;
+        core_cycles(300);
+        expect_reg(REG_STATUS, 16'h0008, 16'h0008, "with room in the FIFO for one pass");
+
         // Drain to two results, one at a time near the end: STATUS must not read empty
         res_ready_want = 1'b1;
         wait (results_taken >= FIFO_DEPTH - 8);
@@ -1015,14 +1047,27 @@ module braille_acq_tb;
 
     // Gaps in both streams, so candidates arrive while others are dispatched
     task automatic test_edges();
+        int probes;
         load_case("edges", 1'b0);
+        load_case("tie", 1'b1, "", "edges");
         smp_gap_pct = 20;
         cand_gap_pct = 50;
         arm_capture(1'b0);
         finish_capture();
+
+        // Tie candidates first, since partition 0 takes the first job of a pass
+        for (int i = 0; i < count_b; i++)
+            queue_candidate(1'b1, i);
+        probes = count_b;
         for (int i = 0; i < count_a; i++)
             queue_candidate(1'b0, i);
-        wait_results(longint'(count_a / 4 + 2) * PASS_LIMIT);
+
+        // Skip candidates last, on the same snapshot
+        load_case("skip", 1'b1, "", "edges");
+        for (int i = 0; i < count_b; i++)
+            queue_candidate(1'b1, i);
+        probes += count_b;
+        wait_results(longint'((count_a + probes) / 4 + 2) * PASS_LIMIT);
         expect_idle();
     endtask
 
@@ -1092,6 +1137,21 @@ module braille_acq_tb;
             if (status != NO_REGISTER)
                 fail($sformatf("write of 0x%02h: status %b", missing[i], status));
         end
+
+        // Every other address, and an arm written next to CMD, answered with status 10
+        for (int address = 0; address < 256; address++)
+            if (!mapped(8'(address))) begin
+                ring_access(1'b0, 8'(address), 16'h0000, status, rdata);
+                if (status != NO_REGISTER)
+                    fail($sformatf("read of 0x%02h: status %b", address, status));
+            end
+        for (int bit_index = 1; bit_index < 8; bit_index++)
+            if (!mapped(REG_CMD ^ 8'(1 << bit_index))) begin
+                ring_access(1'b1, REG_CMD ^ 8'(1 << bit_index), 16'h0001, status, rdata);
+                if (status != NO_REGISTER)
+                    fail($sformatf("arm written to 0x%02h: status %b", REG_CMD ^ 8'(1 << bit_index), status));
+            end
+        expect_reg(REG_STATUS, 16'hffff, 16'h0030, "after arms written next to CMD");
 
         // Messages for other nodes and responses pass through, data beats that look like our header too
         foreign_message(request_header(4'd0, 1'b0, REG_ID), 16'h0000);
@@ -1205,8 +1265,8 @@ module braille_acq_tb;
         case (test_name)
             "sustained": test_sustained();
             "virus": test_virus();
-            "mbist": test_mbist(1'b0);
-            "mbist_fault": test_mbist(1'b1);
+            "mbist": test_mbist(1'b0, BIST_HOLD);
+            "mbist_fault": test_mbist_faults();
             "reset_core": test_reset_core();
             "reset_ring": test_reset_ring();
             "fifo_full": test_fifo_full();

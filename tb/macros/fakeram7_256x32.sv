@@ -11,15 +11,58 @@ module fakeram7_256x32 (
 
     logic [31:0] mem [0:255];
 
-    // Planted fault for the BIST bench: bit 5 of word 37 stuck at 0
+    // Planted fault for the BIST bench: bit 5 of word 37 stuck at 0, in every
+    // macro with +test=mbist_fault alone. With +mbist_fault=NAME,NAME,... it
+    // sits in BIST run k only in the macros whose path holds the k-th name.
+    // We count the runs by their first two writes, zeros to words 0 and 1.
     bit stuck;
-    initial stuck = $test$plusargs("test=mbist_fault");
+    logic stuck_now;
+    bit scheduled = 1'b0;
+    bit [31:0] faulty_runs = '0;
+    int bist_runs = 0;
+    bit zeros_at_first = 1'b0;
+
+    function automatic bit holds(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++)
+            if (part.len() > 0 && text.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    initial begin
+        string names;
+        string path;
+        int from;
+        int run;
+        stuck = $test$plusargs("test=mbist_fault");
+        path = $sformatf("%m");
+        if ($value$plusargs("mbist_fault=%s", names)) begin
+            scheduled = 1'b1;
+            from = 0;
+            run = 0;
+            for (int i = 0; i <= names.len(); i++)
+                if (i == names.len() || names[i] == ",") begin
+                    if (run < 32 && holds(path, names.substr(from, i - 1)))
+                        faulty_runs[run] = 1'b1;
+                    from = i + 1;
+                    run++;
+                end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        zeros_at_first <= ce_in && we_in && addr_in == 0 && wd_in == '0;
+        if (zeros_at_first && ce_in && we_in && addr_in == 1 && wd_in == '0)
+            bist_runs <= bist_runs + 1;
+    end
+
+    assign stuck_now = scheduled ? bist_runs >= 1 && bist_runs <= 32 && faulty_runs[5'(bist_runs - 1)] : stuck;
 
     always_ff @(posedge clk) begin
         if (ce_in) begin
             rd_out <= mem[addr_in];
             if (we_in)
-                mem[addr_in] <= stuck && addr_in == 37 ? wd_in & ~(32'd1 << 5) : wd_in;
+                mem[addr_in] <= stuck_now && addr_in == 37 ? wd_in & ~(32'd1 << 5) : wd_in;
         end
     end
 
