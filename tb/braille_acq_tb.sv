@@ -1055,14 +1055,16 @@ module braille_acq_tb;
         arm_capture(1'b0);
         finish_capture();
 
-        // Tie candidates first, since partition 0 takes the first job of a pass
-        for (int i = 0; i < count_b; i++)
-            queue_candidate(1'b1, i);
-        probes = count_b;
         for (int i = 0; i < count_a; i++)
             queue_candidate(1'b0, i);
 
-        // Skip candidates last, on the same snapshot
+        // Tie candidates twice, renamed: any four in a row hold the first job of a pass,
+        // which partition 0 takes
+        for (int i = 0; i < 2 * count_b; i++)
+            queue_candidate(1'b1, i % count_b, i / count_b * count_b);
+        probes = 2 * count_b;
+
+        // Skip candidates on the same snapshot
         load_case("skip", 1'b1, "", "edges");
         for (int i = 0; i < count_b; i++)
             queue_candidate(1'b1, i);
