@@ -446,3 +446,67 @@ failing case and the fix that the plan took.
      - bench run ``flush``, read part: a flush in P, P + 1 to P + 4, in the
        scaler and across a job's load, checking ``PENDING``, ``cand_ready``
        and the results
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 adds spare cells to both levels and wins back the top's
+margins, as an ECO on the released databases (Braille-ACQ plan, section
+Release 1.2). A reviewer who had no part in that plan read it with the
+requirements, the sign-off command's rules and the project's own checks
+and ECO records. The plan was fixed as each row says. Where a row's run
+has not been made yet, its last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R40
+     - Flat timing fails on every spare flop, since it fails on any
+       register clock pin without a clock arrival and a spare flop's clock
+       is tied low.
+     - high
+     - Flat timing and scan shift find the spare flops by name with their
+       clock on a tie net, list them apart, and still fail on any other
+       unclocked flop.
+     - flat timing on the 1.2 top, and once on a database with one spare's
+       clock cut from its tie (not run yet)
+   * - R41
+     - The partition's ``[frozen]`` table fails as first planned: its grid
+       layers M1, M2 and M5 carry signal wires too, so a tie net breaks
+       them, and ``logic`` and ``clock_tree`` count the added cells.
+     - high
+     - Freeze only V5 and M6 in the partition, and list ``spare_*`` under
+       except at both levels with the reason.
+     - ``signoff run --only frozen`` on both 1.2 databases (not run yet)
+   * - R42
+     - A spare share of 1% gives an 18 um pitch and about 20 ps of wire to
+       the nearest cluster, more than the partition's setup margin.
+     - medium
+     - Pitch from the area that each level can give: about 2% of the
+       partition's cells at a pitch near 13 um, denser at the top, and a
+       spare buffer for long connections.
+     - s01: 75 clusters at 13.08 um, 2.2% of the cells, 59.0%
+       utilization, 8.7 ps of wire at the slow corner; tools/check_spares.tcl
+   * - R43
+     - The slew aim can't be reached by the planned repair, since the
+       resizer judges changed nets on placement estimates, and rerouted
+       neighbours add slews that nothing sees before sign-off.
+     - medium
+     - Buffer the drivers of nets above 304 ps on sign-off's extraction,
+       and route again only the tie nets and nets without pin access.
+     - the 1.2 top's worst slew at sign-off, before and after, in the ECO
+       record (not run yet); s01 routed 151 nets again in the partition
+   * - R44
+     - ``make signoff`` would no longer fit a session once the spare
+       stage, its sign-off and own checks join the 1.1 chain.
+     - medium
+     - Build 1.0 and 1.1 only to the databases that the ECOs start from,
+       check them against the released ones, and sign off release 1.2
+       once, keeping a target that signs off every release.
+     - the release 1.2 run's wall time in its record (not run yet)

@@ -170,3 +170,14 @@ Function checks
 
 - f01_partition_mutants.rst: the partition's bench listed only the virus run,
   so its mutants check caught 20 of 30; with every run, 27 of 30.
+- f02_mutant_draws.rst: draws with seeds 2 to 7 on the release 1.1
+  configurations, the bench's new tests for their survivors, and nine
+  planted flush faults, all caught.
+- c01_ci.rst: CI times on clean clones, and the two lanes that brought CI
+  back near 20 minutes.
+
+Release 1.2
+===========
+
+- s01_partition_spares.rst: a first run of the partition's spare-cell
+  stage, 75 clusters of 14 cells, no start cell moved, routed clean.
