@@ -16,7 +16,38 @@ acb6ddc     alone                           ``5 passed in 1117.92s (0:18:37)``  
             mutant run of the top
 4b2c594     alone                           ``6 passed in 1211.53s (0:20:11)``          20.2
 3a4ef40     alone                           ``6 passed in 1629.92s (0:27:09)``          27.2
+8314782     alone, two lanes                ``6 passed in 1041.78s (0:17:21)``          17.4
 ==========  ==============================  ==========================================  =======
 
 From 4c5f05d on CI has six steps, the release 1.1 bench being the sixth.
 Each count line read ``ci: N passed, 0 failed`` with N the steps above.
+
+Two lanes
+---------
+
+Up to 3a4ef40 pytest ran the six steps one after the other, so CI took
+the sum of the checks of the sources (about 11 minutes) and the
+partition's flow through placement with the top's synthesis (about 17).
+The two share nothing, so from 27ca2ee they run side by side in two
+lanes, the function steps on seven threads and the flow on eight, and
+each test prints its own step's wall time. On a clean clone of 8314782
+with an empty HOME, alone on the machine (a layout build beside it was
+stopped for the run), each step's own time was:
+
+=============================  =======  ======
+step                           lane     time
+=============================  =======  ======
+``ci-model``                   sources  6 s
+``ci-function-braille_acq``    sources  286 s
+``ci-function-acq_corr``       sources  241 s
+``ci-function-1.1``            sources  156 s
+``ci-acq_corr``                flow     929 s
+``ci-braille_acq``             flow     113 s
+=============================  =======  ======
+
+The sources lane ended after 11.5 minutes and the flow lane after 17.4,
+which is the run's time: ``6 passed in 1041.78s (0:17:21)`` and ``ci: 6
+passed, 0 failed``. pytest's own durations give the wait of each test
+for its step, so they read less for the steps that ended while another
+test waited. The flow lane now sets CI's time, and global placement is
+most of it (r05).
