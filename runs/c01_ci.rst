@@ -17,6 +17,7 @@ acb6ddc     alone                           ``5 passed in 1117.92s (0:18:37)``  
 4b2c594     alone                           ``6 passed in 1211.53s (0:20:11)``          20.2
 3a4ef40     alone                           ``6 passed in 1629.92s (0:27:09)``          27.2
 8314782     alone, two lanes                ``6 passed in 1041.78s (0:17:21)``          17.4
+ca10103     alone, two lanes                ``6 passed in 999.09s (0:16:39)``           16.7
 ==========  ==============================  ==========================================  =======
 
 From 4c5f05d on CI has six steps, the release 1.1 bench being the sixth.
