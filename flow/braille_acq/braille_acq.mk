@@ -11,7 +11,9 @@ braille_acq_view_files := $(braille_acq_lef) $(addprefix $(braille_acq_views)/,a
 braille_acq_sdc := flow/braille_acq/flow.sdc
 braille_acq_rtl := $(shell python3 -c 'import json; print(" ".join(name for name in json.load(open("design.json"))["files"] if not name.startswith("rtl/corr/")))')
 braille_acq_constraints := flow/braille_acq/flow.sdc constraints/braille_acq/interfaces.sdc
-braille_acq_yosys_files := flow/braille_acq/keep_engines.tcl design.json $(braille_acq_rtl) $(braille_acq_constraints) $(braille_acq_views)/acq_corr_slow.lib
+# Synthesis reads only the file list of design.json, and its bench settings change
+# without changing the netlist, so the stamp hashes the listed files and not design.json
+braille_acq_yosys_files := flow/braille_acq/keep_engines.tcl $(braille_acq_rtl) $(braille_acq_constraints) $(braille_acq_views)/acq_corr_slow.lib
 braille_acq_synth_files := $(braille_acq_constraints) $(braille_acq_view_files)
 braille_acq_floorplan_files := flow/braille_acq/outline.py flow/braille_acq/floorplan.tcl flow/braille_acq/pin_order.txt flow/braille_acq/scan_swap.tcl
 braille_acq_macro_files :=
