@@ -15,7 +15,7 @@ FORCE:
 # Stage stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
 # so each stage reruns from the first one whose inputs changed by content.
-section = awk -v want=$(2) '/^\# (Design|Synthesis|Floorplan|Placement|CTS|Route|ECO)$$/ { name = $$2 } name == want' $(1)
+section = awk -v want=$(2) '/^\# (Design|Synthesis|Floorplan|Placement|CTS|Route|ECO|Spare)$$/ { name = $$2 } name == want' $(1)
 
 define stamp_rule
 $$($(1)_stamps)/$(2).sha: FORCE
@@ -255,11 +255,14 @@ include tools/checks.mk
 # final databases. It takes hours, so CI leaves it out. With make -j2 the partition's
 # sign-off runs beside the top's flow; everything else runs one step at a time, since
 # ORFS's own steps (each -j1 above) must run in order.
-# Release 1.1 (eco/eco.mk) follows from the release 1.0 top: with make -j2 its ECO runs
-# beside the 1.0 top's sign-off, its partition configuration beside the 1.0 top's flow,
-# and each top's own checks beside the other's sign-off.
-.PHONY: signoff signoff-acq_corr signoff-braille_acq own-checks-1.0
-signoff: own-checks-1.0 checks-1.1
+# make signoff builds release 1.0's partition and top and release 1.1's top only as far
+# as release 1.2's ECOs start from them (eco/spare.mk), checks that they are the released
+# ones, and signs off release 1.2. With make -j2 the partition's stages and sign-off run
+# beside the top's flow. make signoff-all signs off every release: 1.0, then 1.1
+# (eco/eco.mk), whose ECO runs beside the 1.0 top's sign-off, then 1.2.
+.PHONY: signoff signoff-all signoff-acq_corr signoff-braille_acq own-checks-1.0
+signoff: start-check checks-1.2
+signoff-all: own-checks-1.0 checks-1.1 checks-1.2
 
 own-checks-1.0: signoff-acq_corr signoff-braille_acq
 	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=eco
@@ -279,3 +282,4 @@ signoff-braille_acq: signoff-acq_corr top-eco
 	signoff run signoff/braille_acq.toml -j $(NUM_CORES) -D corr_views=$(acq_corr_views) -D top=$(braille_acq_eco)
 -include tools/release.mk
 include eco/eco.mk
+include eco/spare.mk

@@ -2,7 +2,8 @@
 # outputs unloaded, and a cluster within reach of every row of the logic area.
 # openroad -no_init -exit tools/check_spares.tcl, with SPARES_DB (the database),
 # SPARES_MIX (kind=master pairs), SPARES_DISTANCE (reach in um, straight to a cluster's
-# centre) and SPARES_SAMPLE (the sampling step in um, 1 by default).
+# centre), SPARES_AREA (rows, by default, or cells) with SPARES_SAMPLE (the sampling
+# step in um along the rows, 1 by default) or SPARES_PITCH and SPARES_LOGIC (below).
 
 set database $::env(SPARES_DB)
 set mix {}
@@ -119,43 +120,102 @@ dict for {cluster cells} $clusters {
   lappend centres [list $cluster [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}]]
 }
 set core [$block getCoreArea]
-set pitch [expr {round($step * $dbu)}]
-set spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set first [expr {int(ceil(double([$box yMin] - [$core yMin] - $pitch / 2) / $pitch))}]
-  for {set k $first} {[$core yMin] + $pitch / 2 + $k * $pitch < [$box yMax]} {incr k} {
-    dict lappend spans $k [list [$box xMin] [$box xMax]]
+# The points whose distance is judged: in the partition (SPARES_AREA rows) every point of
+# the rows on a grid of SPARES_SAMPLE um; at the top (SPARES_AREA cells) the centre of
+# every standard cell of the top's logic, which is each square of SPARES_PITCH um that
+# holds at least SPARES_LOGIC of its cells (taps, fill, decaps and spares aside)
+set area [expr {[info exists ::env(SPARES_AREA)] ? $::env(SPARES_AREA) : "rows"}]
+set targets {}
+if {$area eq "rows"} {
+  set pitch [expr {round($step * $dbu)}]
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set first [expr {int(ceil(double([$box yMin] - [$core yMin] - $pitch / 2) / $pitch))}]
+    for {set k $first} {[$core yMin] + $pitch / 2 + $k * $pitch < [$box yMax]} {incr k} {
+      dict lappend spans $k [list [$box xMin] [$box xMax]]
+    }
   }
+  dict for {k intervals} $spans {
+    set y [expr {[$core yMin] + $pitch / 2 + $k * $pitch}]
+    foreach interval $intervals {
+      lassign $interval xa xb
+      set first [expr {int(ceil(double($xa - [$core xMin] - $pitch / 2) / $pitch))}]
+      for {set x [expr {[$core xMin] + $pitch / 2 + $first * $pitch}]} {$x < $xb} {incr x $pitch} {
+        lappend targets [list $x $y]
+      }
+    }
+  }
+} elseif {$area eq "cells"} {
+  set square [expr {round($::env(SPARES_PITCH) * $dbu)}]
+  set squares {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]
+        || [string match DECAP* [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend squares [expr {($x - [$core xMin]) / $square}],[expr {($y - [$core yMin]) / $square}] [list $x $y]
+  }
+  dict for {key cells} $squares {
+    if {[llength $cells] >= $::env(SPARES_LOGIC)} {
+      lappend targets {*}$cells
+    }
+  }
+} else {
+  puts "SPARES FAIL $database: SPARES_AREA is $area, not rows or cells"
+  exit 1
+}
+if {![llength $targets]} {
+  puts "SPARES FAIL $database: no point of the logic area"
+  exit 1
+}
+# Clusters in bins of 20 um, searched outwards until no nearer one can be found
+set bin [expr {20 * $dbu}]
+set binned {}
+foreach centre $centres {
+  lassign $centre cluster cx cy
+  dict lappend binned [expr {$cx / $bin}],[expr {$cy / $bin}] $centre
 }
 set worst 0
 set worst_at {}
 set points 0
-dict for {k intervals} $spans {
-  set y [expr {[$core yMin] + $pitch / 2 + $k * $pitch}]
-  foreach interval $intervals {
-    lassign $interval xa xb
-    set first [expr {int(ceil(double($xa - [$core xMin] - $pitch / 2) / $pitch))}]
-    for {set x [expr {[$core xMin] + $pitch / 2 + $first * $pitch}]} {$x < $xb} {incr x $pitch} {
-      incr points
-      set best {}
-      foreach centre $centres {
-        lassign $centre cluster cx cy
-        set distance [expr {hypot($x - $cx, $y - $cy)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set nearest $cluster
+foreach target $targets {
+  lassign $target x y
+  incr points
+  set best {}
+  set bx [expr {$x / $bin}]
+  set by [expr {$y / $bin}]
+  for {set ring 0} {$best eq "" || $best > ($ring - 1) * $bin} {incr ring} {
+    if {$ring > 1000} {
+      break
+    }
+    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+      for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+        if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $binned $i,$j]} {
+          continue
         }
-      }
-      if {$best > $worst} {
-        set worst $best
-        set worst_at [list $x $y $nearest]
+        foreach centre [dict get $binned $i,$j] {
+          lassign $centre cluster cx cy
+          set distance [expr {hypot($x - $cx, $y - $cy)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $cluster
+          }
+        }
       }
     }
   }
+  if {$best > $worst} {
+    set worst $best
+    set worst_at [list $x $y $nearest]
+  }
 }
 lassign $worst_at x y nearest
-puts [format "spares: %d row points, the farthest %.2f um from the centre of cluster %s at (%.2f, %.2f), reach %.2f um" \
+puts [format "spares: %d points of the logic area ($area), the farthest %.2f um from the centre of cluster %s at (%.2f, %.2f), reach %.2f um" \
   $points [expr {double($worst) / $dbu}] $nearest [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $reach]
 if {$worst > $reach * $dbu} {
   ::fail [format "(%.2f, %.2f) is %.2f um from the nearest cluster's centre" [expr {double($x) / $dbu}] \
@@ -175,4 +235,4 @@ if {[llength $failures]} {
   exit 1
 }
 puts "SPARES PASS $database: [dict size $clusters] clusters of [dict size $mix] cells, all free,\
-  every row point within $reach um"
+  every point of the logic area ($area) within $reach um"

@@ -63,6 +63,7 @@ FLAT_OUT ?= build/checks/flat
 flat_out := $(FLAT_OUT)/$(FLAT_STAGE)
 flat_partition := build/flow/acq_corr/results/asap7/acq_corr/$(CORR_VARIANT)
 flat_top := build/flow/braille_acq/results/asap7/braille_acq/$(TOP_VARIANT)
+FLAT_PARTITION_NETLIST ?= $(flat_partition)/6_final.v
 flat_logs := $(foreach mode,func shift bist,$(flat_out)/$(mode)_slow.log $(flat_out)/$(mode)_fast.log)
 
 # Kit libraries of a corner as the platform lists them, and the SRAMs' typical views
@@ -108,8 +109,68 @@ $(flat_logs): $(flat_out)/%.log:
 	@mkdir -p $(@D)
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(@D) \
 		FLAT_LIBERTY='$(flat_liberty_$(word 2,$(subst _, ,$*)))' FLAT_SDC=$(FLAT_SDC_DIR)/$(word 1,$(subst _, ,$*)).sdc \
-		FLAT_NETLISTS='$(flat_partition)/6_final.v $(flat_top_netlist)' FLAT_TOP=braille_acq FLAT_TOP_SPEF='$(flat_top_spef)' \
+		FLAT_NETLISTS='$(FLAT_PARTITION_NETLIST) $(flat_top_netlist)' FLAT_TOP=braille_acq FLAT_TOP_SPEF='$(flat_top_spef)' \
 		FLAT_PARTITION=acq_corr FLAT_INSTANCES='u_corr0 u_corr1 u_corr2 u_corr3' FLAT_PARTITION_SPEF=$(flat_partition)/6_final.spef \
 		FLAT_REFERENCE=$(FLAT_REFERENCE) \
 		sta -no_init -no_splash -threads 1 -exit tools/flat_timing.tcl >$@ 2>&1; \
 		grep -E '^$(subst _, ,$*): (FAIL|PASS|TRIAL)' $@ || echo "$(subst _, ,$*): FAIL sta stopped, see $@"
+
+# Spare cells (release 1.2) on the final databases: every cluster's full mix, inputs on tie
+# nets, outputs open, and the reach derived in doc/plan.rst (Spare cells): in the partition
+# every row point, at the top every cell of the top's logic (squares of the stage's pitch
+# with at least its count of cells, as flow/braille_acq/config.mk sets them)
+SPARES_CORR_REACH ?= 10.5
+SPARES_TOP_REACH ?= 12
+SPARES_TOP_PITCH ?= 12
+SPARES_TOP_LOGIC ?= 40
+.PHONY: spares-acq_corr spares-braille_acq spares-bad flat-timing-spare-cut scan-shift-spare-cut
+spares-acq_corr: CHECKS_STAGE = 6_final
+spares-acq_corr:
+	SPARES_DB=$(call checks_odb,acq_corr) SPARES_DISTANCE=$(SPARES_CORR_REACH) \
+		openroad -no_init -exit -threads 1 tools/check_spares.tcl
+
+spares-braille_acq: CHECKS_STAGE = 6_final
+spares-braille_acq:
+	SPARES_DB=$(checks_top_odb) SPARES_DISTANCE=$(SPARES_TOP_REACH) SPARES_AREA=cells \
+		SPARES_PITCH=$(SPARES_TOP_PITCH) SPARES_LOGIC=$(SPARES_TOP_LOGIC) \
+		openroad -no_init -exit -threads 1 tools/check_spares.tcl
+
+# The spare check on two bad copies of the partition's database, on which it must fail
+# (SPARES FAIL, not a crash): one cluster removed, and one spare's output used
+spares-bad: CHECKS_STAGE = 6_final
+spares-bad:
+	@mkdir -p $(CHECKS_OUT)/spares_bad
+	@for bad in cluster used; do \
+		SPARES_DB=$(call checks_odb,acq_corr) SPARES_BAD=$$bad SPARES_OUT=$(CHECKS_OUT)/spares_bad/$$bad.odb \
+			openroad -no_init -exit -threads 1 tests/own/spares_bad.tcl >$(CHECKS_OUT)/spares_bad/$$bad.log 2>&1; \
+		grep '^spares_bad' $(CHECKS_OUT)/spares_bad/$$bad.log; \
+		SPARES_DB=$(CHECKS_OUT)/spares_bad/$$bad.odb SPARES_DISTANCE=$(SPARES_CORR_REACH) \
+			openroad -no_init -exit -threads 1 tools/check_spares.tcl >$(CHECKS_OUT)/spares_bad/$$bad.check 2>&1; \
+		grep -E '^(spares|SPARES)' $(CHECKS_OUT)/spares_bad/$$bad.check; \
+		grep -q '^SPARES FAIL' $(CHECKS_OUT)/spares_bad/$$bad.check || \
+			{ echo "spares-bad: the check did not fail on the bad copy ($$bad)"; exit 1; }; \
+	done; echo "spares-bad: the check failed on both bad copies, as it must"
+
+# Flat timing (func, slow) and scan shift on a partition netlist with one spare flop's
+# clock cut from its tie: both must fail for that flop, not for another reason
+spare_cut := $(CHECKS_OUT)/spare_cut
+flat-timing-spare-cut:
+	@mkdir -p $(spare_cut)
+	python3 tests/own/spare_clock_cut.py $(flat_partition)/6_final.v $(spare_cut)/acq_corr.v
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(spare_cut)/flat/$(FLAT_STAGE)/func_slow.log \
+		FLAT_OUT=$(spare_cut)/flat FLAT_PARTITION_NETLIST=$(spare_cut)/acq_corr.v \
+		flat_logs=$(spare_cut)/flat/$(FLAT_STAGE)/func_slow.log
+	@grep -E 'spare flops with their clock|unclocked' $(spare_cut)/flat/$(FLAT_STAGE)/func_slow.log \
+		$(spare_cut)/flat/$(FLAT_STAGE)/func_slow.arrivals | head -4
+	@grep -q '^func slow: FAIL 4 register clock pins without a clock arrival' $(spare_cut)/flat/$(FLAT_STAGE)/func_slow.log || \
+		{ echo "flat-timing-spare-cut: flat timing did not fail on the four cut spare clocks"; exit 1; }
+	@echo "flat-timing-spare-cut: flat timing failed with a spare's clock cut, as it must"
+
+scan-shift-spare-cut:
+	@mkdir -p $(spare_cut)
+	python3 tests/own/spare_clock_cut.py $(flat_partition)/6_final.v $(spare_cut)/acq_corr.v
+	-@CHECKS_OUT=$(spare_cut) python3 tools/scan_shift.py $(checks_top_odb) $(spare_cut)/acq_corr.v >$(spare_cut)/scan.log 2>&1
+	@tail -2 $(spare_cut)/scan.log
+	@grep -q '^FAIL scan_shift: .* 4 flops outside the chains' $(spare_cut)/scan.log || \
+		{ echo "scan-shift-spare-cut: scan shift did not fail on the four cut spare flops"; exit 1; }
+	@echo "scan-shift-spare-cut: scan shift failed with a spare's clock cut, as it must"

@@ -190,11 +190,34 @@ foreach clock [all_clocks] {
     }
   }
 }
+# A spare flop (release 1.2) has no clock by design: it is named spare_CLUSTER_KIND and its
+# clock pin is on a net that a tie cell drives. Such pins are listed apart; any other pin
+# without an arrival, a spare's whose clock has left its tie net included, fails.
+proc spare_clock {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match spare_* [lindex [split [get_full_name $cell] /] end]]} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE*x* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+  }
+  return 0
+}
+set unclocked 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![dict exists $clocked [get_full_name $pin]]} { puts $arrivals "[get_full_name $pin] unclocked" }
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    if {[spare_clock $pin]} {
+      puts $arrivals "[get_full_name $pin] spare, clock on a tie net"
+      incr spares
+    } else {
+      puts $arrivals "[get_full_name $pin] unclocked"
+      incr unclocked
+    }
+  }
 }
 close $arrivals
-set unclocked [expr {[llength [all_registers -edge_triggered -clock_pins]] - [dict size $clocked]}]
+puts "$mode $corner: [dict size $clocked] register clock pins with an arrival, $spares spare flops with their clock on a tie net, $unclocked other pins without an arrival"
 if {$unclocked} { fail "$unclocked register clock pins without a clock arrival, see $stem.arrivals" }
 
 # Spread of the arrivals by clock, over the hierarchy, the top's own registers, each partition and the SRAMs

@@ -21,14 +21,14 @@ handoff_corners := slow typ fast
 handoff_modes := func shift bist
 handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=$(handoff)/work/$(1) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	ACQ_CORR_VIEWS=$(abspath $(acq_corr_views)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
+	ACQ_CORR_VIEWS=$(abspath $(handoff_views_acq_corr)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
 handoff_results = $(handoff)/work/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
-# The databases handed off are the signed-off ones, each level's ECO variant. Release 1.1
-# hands off the flush ECO's top (make handoff), and RELEASE=1.0 the release 1.0 top; the
-# partition is the same in both.
-RELEASE ?= 1.1
-handoff_db_acq_corr = $(acq_corr_eco)
-handoff_db_braille_acq = $(if $(filter 1.0,$(RELEASE)),$(braille_acq_eco),$(release_1_1_top))
+# The databases handed off are the signed-off ones. Release 1.2 (make handoff) hands off
+# both levels' spare stages; RELEASE=1.1 the flush ECO's top and RELEASE=1.0 the release
+# 1.0 top, each with the release 1.0 partition (its ECO variant) and its views.
+RELEASE ?= 1.2
+handoff_db_acq_corr = $(if $(filter 1.2,$(RELEASE)),$(acq_corr_spare),$(acq_corr_eco))
+handoff_db_braille_acq = $(if $(filter 1.0,$(RELEASE)),$(braille_acq_eco),$(if $(filter 1.1,$(RELEASE)),$(release_1_1_top),$(braille_acq_spare)))
 
 # The SRAMs' Liberty views are typical only, and every view above them says so
 handoff_note_acq_corr := fakeram7_256x32 has a typical Liberty view only, and its arcs are typical\n   at every corner.
@@ -43,7 +43,7 @@ handoff_kit_fast := fast corner (BC kit libraries)
 .PHONY: handoff-views-braille_acq
 handoff-views-braille_acq:
 	test -s $(handoff_db_braille_acq)/6_final.odb -a -s $(handoff_db_braille_acq)/6_final.spef -a -s $(handoff_db_braille_acq)/6_final.sdc
-	test ! $(acq_corr_views)/acq_corr_slow.lib -nt $(handoff_db_braille_acq)/6_final.odb || \
+	test ! $(handoff_views_acq_corr)/acq_corr_slow.lib -nt $(handoff_db_braille_acq)/6_final.odb || \
 		{ echo "handoff-braille_acq: the acq_corr views are newer than the top's 6_final.odb"; exit 1; }
 	mkdir -p $(call handoff_results,braille_acq)
 	ln -sf $(abspath $(handoff_db_braille_acq))/6_final.odb $(call handoff_results,braille_acq)/6_views.odb
@@ -55,8 +55,9 @@ handoff-views-braille_acq:
 			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(ACQ_CORR_VIEWS)/acq_corr_typ.lib' do-generate_abstract || exit 1; \
 	done
 
-# The partition's views are the ones abstract-acq_corr wrote, which the top was built on
-handoff_views_acq_corr := $(acq_corr_views)
+# The partition's views are the ones that the release's top was built on: abstract-acq_corr's,
+# or for release 1.2 abstract-acq_corr-1.2's
+handoff_views_acq_corr = $(if $(filter 1.2,$(RELEASE)),$(acq_corr_views_1_2),$(acq_corr_views))
 handoff_views_braille_acq = $(call handoff_results,braille_acq)
 
 # The mode SDCs are written out whole by OpenSTA from the final database with its

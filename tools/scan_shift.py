@@ -28,6 +28,9 @@ REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 # so the plan leaves their flops out of the chains
 ASYNC_RESET = re.compile(r"DFFASR")
 SYNCHRONIZER = re.compile(r"reset")
+# Spare cells: named spare_CLUSTER_KIND, inputs held by the cluster's tie cells
+SPARE = re.compile(r"spare_\w+$")
+TIE = re.compile(r"TIE(LO|HI)x")
 
 
 def fail(message):
@@ -279,7 +282,19 @@ def main():
     unchained = {name: cell for name, cell in registers.items() if name not in chained}
     excepted = [name.lstrip("\\") for name, cell in unchained.items()
                 if ASYNC_RESET.match(cell) and SYNCHRONIZER.search(name)]
-    left_out = [name for name in unchained if name.lstrip("\\") not in excepted]
+    # Spare flops are on no chain by design: found by name (spare_ with its cluster and
+    # kind) with their clock on a net that a tie cell drives. Any other flop outside the
+    # chains, a spare whose clock has left its tie included, stays a failure.
+    tie_nets = {scope: {net for cell, pins in module.instances.values() if TIE.match(cell)
+                        for pin, net in pins.items() if pin in ("H", "L")}
+                for scope, module in scopes.items()}
+    spares = []
+    for scope, module in scopes.items():
+        for name, (cell, pins) in module.instances.items():
+            if (scope + name in unchained and SPARE.match(name.lstrip("\\"))
+                    and pins.get("CLK") in tie_nets[scope]):
+                spares.append(scope + name)
+    left_out = [name for name in unchained if name.lstrip("\\") not in excepted and name not in spares]
 
     # Random pattern through all chains at once
     cycles = max(lengths) + EXTRA_CYCLES
@@ -329,7 +344,8 @@ def main():
     print(f"{len(registers)} registers, {len(chained)} in chains, {len(left_out)} left out"
           + (f": {left_out[:10]}" if left_out else "")
           + (f"; {len(excepted)} reset synchronizer flops, with asynchronous reset, stay out by design: "
-             f"{' '.join(sorted(excepted)[:10])}" if excepted else ""))
+             f"{' '.join(sorted(excepted)[:10])}" if excepted else "")
+          + (f"; {len(spares)} spare flops, clock on a tie net, stay out by design" if spares else ""))
     partitions = ""
     if len(scopes) > 1:
         placed = sorted(scope.rstrip("/") for scope in scopes if scope)

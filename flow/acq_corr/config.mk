@@ -88,3 +88,7 @@ export ECO_CLOCK_SLEW = 50
 # A sink further than this (um) from its leaf driver moves to a nearer leaf or gets its own
 export ECO_CLOCK_REACH = 30
 export ECO_ROUTE_ITERATIONS = 20
+# Spare
+# Release 1.2's spare clusters (eco/spare_eco.tcl): a grid of this many columns over the
+# core, square pitches, points in an SRAM's row halo left out (doc/plan.rst, Spare cells)
+export SPARE_COLUMNS = 9

@@ -104,3 +104,14 @@ export ECO_BALANCE = 0
 export ECO_SETUP_MARGIN = 15
 # A net still over the slew limit after repair_design gets this buffer beside its driver
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
+# Spare
+# Release 1.2 (eco/top_spare_eco.tcl): clusters in squares of this pitch (um) that hold
+# at least this many of the top's standard cells (doc/plan.rst, Spare cells)
+export TOP_SPARE_PITCH = 12
+export TOP_SPARE_LOGIC = 40
+# Slew aim on sign-off's extraction (ps), 5% under the 320 ps limit
+export TOP_SPARE_SLEW_AIM = 304
+# Margins (ps) of the second repair round, aiming at release 1.0's +19.5 and +18.5 ps
+# at sign-off
+export TOP_SPARE_SETUP_MARGIN = 23
+export TOP_SPARE_HOLD_MARGIN = 21
