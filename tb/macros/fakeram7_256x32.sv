@@ -22,11 +22,32 @@ module fakeram7_256x32 (
     int bist_runs = 0;
     bit zeros_at_first = 1'b0;
 
-    function automatic bit holds(string text, string part);
-        for (int i = 0; i + part.len() <= text.len(); i++)
-            if (part.len() > 0 && text.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
+    // A name matches a path that holds its dot-separated parts in that order, so that
+    // corr0.g_sram[0] finds the RTL's u_corr0.g_sram[0].u_sram.u_macro and the gate
+    // netlist's u_corr0.\u_g_sram[0].u_sram.u_macro alike.
+    function automatic bit holds(string text, string name);
+        int at;
+        int from;
+        bit found;
+        string part;
+        if (name.len() == 0)
+            return 1'b0;
+        at = 0;
+        from = 0;
+        for (int j = 0; j <= name.len(); j++)
+            if (j == name.len() || name[j] == ".") begin
+                part = name.substr(from, j - 1);
+                from = j + 1;
+                found = 1'b0;
+                for (int i = at; i + part.len() <= text.len() && !found; i++)
+                    if (part.len() > 0 && text.substr(i, i + part.len() - 1) == part) begin
+                        at = i + part.len();
+                        found = 1'b1;
+                    end
+                if (!found)
+                    return 1'b0;
+            end
+        return 1'b1;
     endfunction
 
     initial begin
