@@ -29,6 +29,21 @@ acq_corr_1_1,setup_slack_ns,0.014051
 acq_corr_1_1,synth_cells,48670
 acq_corr_1_1,timed_endpoints,41741
 acq_corr_1_1,wire_length_um,223199
+acq_corr_1_2,bench_cycles_per_four,10242
+acq_corr_1_2,bench_virus_from_ns,21495
+acq_corr_1_2,bench_virus_to_ns,31219
+acq_corr_1_2,cell_area_um2,7408.21
+acq_corr_1_2,core_area_um2,13858
+acq_corr_1_2,die_area_um2,14371.2
+acq_corr_1_2,excepted_endpoints,0
+acq_corr_1_2,exceptions,8
+acq_corr_1_2,hold_slack_ns,0.009753
+acq_corr_1_2,period_ns,1
+acq_corr_1_2,power_mw,29.3359
+acq_corr_1_2,setup_slack_ns,0.014246
+acq_corr_1_2,synth_cells,48670
+acq_corr_1_2,timed_endpoints,41741
+acq_corr_1_2,wire_length_um,223960
 braille_acq,bench_cycles_per_four,10242
 braille_acq,bench_virus_from_ns,21495
 braille_acq,bench_virus_to_ns,31219

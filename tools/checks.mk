@@ -140,10 +140,12 @@ spares-braille_acq:
 spares-bad: CHECKS_STAGE = 6_final
 spares-bad:
 	@mkdir -p $(CHECKS_OUT)/spares_bad
+	@rm -f $(CHECKS_OUT)/spares_bad/*.odb
 	@for bad in cluster used; do \
 		SPARES_DB=$(call checks_odb,acq_corr) SPARES_BAD=$$bad SPARES_OUT=$(CHECKS_OUT)/spares_bad/$$bad.odb \
 			openroad -no_init -exit -threads 1 tests/own/spares_bad.tcl >$(CHECKS_OUT)/spares_bad/$$bad.log 2>&1; \
 		grep '^spares_bad' $(CHECKS_OUT)/spares_bad/$$bad.log; \
+		test -s $(CHECKS_OUT)/spares_bad/$$bad.odb || { echo "spares-bad: no bad copy ($$bad) written"; exit 1; }; \
 		SPARES_DB=$(CHECKS_OUT)/spares_bad/$$bad.odb SPARES_DISTANCE=$(SPARES_CORR_REACH) \
 			openroad -no_init -exit -threads 1 tools/check_spares.tcl >$(CHECKS_OUT)/spares_bad/$$bad.check 2>&1; \
 		grep -E '^(spares|SPARES)' $(CHECKS_OUT)/spares_bad/$$bad.check; \

@@ -34,7 +34,7 @@ foreach prefix $::env(SPARES_UNITS) {
   set near {}
   set cells 0
   foreach inst [$block getInsts] {
-    if {![string match ${prefix}* [$inst getName]] || [[$inst getMaster] isFiller]} {
+    if {[string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isFiller]} {
       continue
     }
     incr cells

@@ -10,19 +10,33 @@ if {![llength $spares]} {
   exit 1
 }
 regexp {^spare_([^_]+)_} [lindex $spares [expr {[llength $spares] / 2}]] -> cluster
+# The edit needs the cluster's cells and tie nets free of dont_touch
+foreach net [$block getNets] {
+  if {[string match spare_${cluster}_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 switch $::env(SPARES_BAD) {
   cluster {
     foreach name $spares {
       if {[string match spare_${cluster}_* $name]} {
-        odb::dbInst_destroy [$block findInst $name]
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
       }
     }
     puts "spares_bad: cluster $cluster removed"
   }
   used {
     set net [odb::dbNet_create $block probe_net]
+    foreach kind {nand2 inv1} {
+      [$block findInst spare_${cluster}_$kind] setDoNotTouch 0
+    }
     [[$block findInst spare_${cluster}_nand2] findITerm Y] connect $net
     [[$block findInst spare_${cluster}_inv1] findITerm A] connect $net
+    foreach kind {nand2 inv1} {
+      [$block findInst spare_${cluster}_$kind] setDoNotTouch 1
+    }
     puts "spares_bad: spare_${cluster}_nand2/Y drives spare_${cluster}_inv1/A"
   }
   default {
