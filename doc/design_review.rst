@@ -474,8 +474,11 @@ has not been made yet, its last column says so.
      - Flat timing and scan shift find the spare flops by name with their
        clock on a tie net, list them apart, and still fail on any other
        unclocked flop.
-     - flat timing on the 1.2 top, and once on a database with one spare's
-       clock cut from its tie (not run yet)
+     - tools/flat_timing.tcl and tools/scan_shift.py list spare flops
+       apart; ``make flat-timing-spare-cut`` and ``make
+       scan-shift-spare-cut`` cut one spare flop's clock from its tie in
+       the partition netlist and must fail on its four copies; flat timing
+       on the 1.2 top (runs/s02_spare_eco.rst says which of these ran)
    * - R41
      - The partition's ``[frozen]`` table fails as first planned: its grid
        layers M1, M2 and M5 carry signal wires too, so a tie net breaks
@@ -483,7 +486,8 @@ has not been made yet, its last column says so.
      - high
      - Freeze only V5 and M6 in the partition, and list ``spare_*`` under
        except at both levels with the reason.
-     - ``signoff run --only frozen`` on both 1.2 databases (not run yet)
+     - ``frozen`` in the sign-off of ``acq_corr_1_2`` passed (7 of 7,
+       V5 and M6 kept); the 1.2 top's in runs/s02_spare_eco.rst
    * - R42
      - A spare share of 1% gives an 18 um pitch and about 20 ps of wire to
        the nearest cluster, more than the partition's setup margin.
@@ -491,8 +495,12 @@ has not been made yet, its last column says so.
      - Pitch from the area that each level can give: about 2% of the
        partition's cells at a pitch near 13 um, denser at the top, and a
        spare buffer for long connections.
-     - s01: 75 clusters at 13.08 um, 2.2% of the cells, 59.0%
-       utilization, 8.7 ps of wire at the slow corner; tools/check_spares.tcl
+     - s01 and s02: 75 clusters at 13.08 um in the partition, 2.2% of its
+       cells, 59.0% utilization (own ``utilization-acq_corr`` passes),
+       8.7 ps of wire at the slow corner; 88 clusters at the top, 6.0% of
+       its cells; tools/check_spares.tcl passes on both levels and fails
+       on a copy with a cluster removed and one with a spare used
+       (``make spares-bad``)
    * - R43
      - The slew aim can't be reached by the planned repair, since the
        resizer judges changed nets on placement estimates, and rerouted
@@ -500,8 +508,11 @@ has not been made yet, its last column says so.
      - medium
      - Buffer the drivers of nets above 304 ps on sign-off's extraction,
        and route again only the tie nets and nets without pin access.
-     - the 1.2 top's worst slew at sign-off, before and after, in the ECO
-       record (not run yet); s01 routed 151 nets again in the partition
+     - s02: the partition routed 151 nets again; the top buffered the 31
+       nets above 304 ps on sign-off's extraction. Standard-cell pins went
+       from 318.8 to 270.2 ps, but 44 partition input pins on
+       ``rep_data`` stay above 304 ps (501.0 ps worst, 497.3 before),
+       since their slew comes from the wire, not the driver: open
    * - R44
      - ``make signoff`` would no longer fit a session once the spare
        stage, its sign-off and own checks join the 1.1 chain.
@@ -509,4 +520,6 @@ has not been made yet, its last column says so.
      - Build 1.0 and 1.1 only to the databases that the ECOs start from,
        check them against the released ones, and sign off release 1.2
        once, keeping a target that signs off every release.
-     - the release 1.2 run's wall time in its record (not run yet)
+     - ``make signoff`` and ``make signoff-all`` (eco/spare.mk,
+       eco/start_check.py); the release 1.2 run's wall time in its record
+       (not run yet)

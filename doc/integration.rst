@@ -253,6 +253,57 @@ top's views of release 1.1 from the ECO's database (variant flush), and its
 manifest names that database; ``make handoff RELEASE=1.0`` writes the
 release 1.0 views from variant eco.
 
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds spare clusters to both levels; ports, pins, pin order,
+outline, views' pin lists and the register map are release 1.1's, and the
+partition keeps release 1.0's LEF. Each cluster holds 14 cells, all RVT:
+``SDFHx2`` (sdfh), ``ICGx2`` (icg), ``NAND2x2`` (nand2), ``NOR2x2`` (nor2),
+``AOI21x1`` (aoi21), ``OAI21x1`` (oai21), ``AO21x2`` (ao21), ``OA21x2``
+(oa21), ``XOR2x2`` (xor2), two ``INVx2`` (inv1, inv2), ``BUFx6f`` (buf),
+and the ties ``TIELOx1`` (tielo) and ``TIEHIx1`` (tiehi). A cell is named
+``spare_CLUSTER_KIND``, where CLUSTER is ``xCCyRR``, the column and row of
+its square counted from the core's lower left corner (13.08 um squares in
+``acq_corr``, 12 um at the top). Tie nets are ``spare_CLUSTER_lo`` and
+``spare_CLUSTER_hi``.
+
+===============  ========  ======  =====================  ========  ================================
+level            clusters  cells   pitch                  reach     where
+===============  ========  ======  =====================  ========  ================================
+``acq_corr``     75        1,050   13.08 um grid          10.5 um   the whole core outside the two
+                                                                    SRAMs and their halos
+``braille_acq``  88        1,232   12 um squares with 40  12 um     the top's own logic, none under
+                                   or more top cells                a partition or in an SRAM halo
+===============  ========  ======  =====================  ========  ================================
+
+Each level thus has, free, one ``SDFHx2``, ``ICGx2``, ``NAND2x2``,
+``NOR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO21x2``, ``OA21x2``, ``XOR2x2`` and
+``BUFx6f`` and two ``INVx2`` per cluster: 75 of each (150 inverters) in
+each partition, 300 of each over the four, and 88 of each (176 inverters)
+at the top. The reach is the farthest that a point of the level's logic
+is from a cluster's centre (tools/check_spares.tcl on the release 1.2
+databases: 9.80 um in the partition, 10.14 um at the top).
+
+Using a spare in a metal-only change:
+
+- Pick a cluster within reach of the change (tools/check_spares.tcl prints
+  the free spares of each kind; ``make spares-acq_corr`` and ``make
+  spares-braille_acq`` run it on the final databases).
+- Disconnect each input that the change uses from the cluster's tie net
+  and connect it to its new driver; connect the output to its loads. Only
+  these nets and the tie nets whose pins changed are routed again. A flop
+  also leaves the low tie on CLK (to a leaf of the clock tree), D, SI and
+  SE (to the scan chain it joins, at its place in the chain).
+- Nothing moves: every cell, spare or not, keeps its site, and the fill
+  and the base layers stay. The spare stays named as it is; the frozen
+  configuration lists the spares it uses.
+- A used spare is no longer free, so the spare check then reports it as
+  driving a net or off its tie net; the release that uses it lists it.
+- At the slow corner a connection of one pitch (12 to 13 um) costs about
+  9 ps at the receiving pin. On a path with little margin, drive the long
+  connection from the cluster's ``BUFx6f``.
+
 Known limits and estimates
 --------------------------
 

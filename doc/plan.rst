@@ -592,3 +592,153 @@ table keeps the ports, pins and their order, the outline, the placement of
 every start cell, the clock tree and the grid above the signal layers (V7,
 M8, V8 and M9). Its except list names what the change adds, removes or
 resizes, and its goals bound the ECO's figures.
+
+Release 1.2: spare cells and the top's margins
+----------------------------------------------
+
+Releases 1.0 and 1.1 have no spare cells, so any later change is an
+all-layer ECO. Release 1.2 adds spare clusters to both levels as an ECO on
+the signed-off databases, so that release 1.3 can be a change of metal and
+vias only, and uses the top's ECO to win back the margins that 1.1 gave up.
+Function, ports, pins and the register map are release 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows from the cells that the ECOs so far used:
+
+=========================  ================================================================
+ECO                        cells it added or resized
+=========================  ================================================================
+partition, release 1.0     30 ``BUFx2`` hold buffers
+top, release 1.0           135 ``BUFx2`` hold buffers, 26 clock buffers (``BUFx10`` to
+                           ``BUFx16f``) for split leaves, one ``BUFx6f`` slew buffer;
+                           21 resized (buffers, ``INVx4`` to ``INVx5``, ``SDFHx1`` to
+                           ``SDFHx2``)
+top, release 1.1 (flush)   ten ``SDFHx1`` flops and 154 mapped gates, led by AO21 (18),
+                           INV (17), NAND2 (11), OA21 and OAI21 (11 each), AOI21 (9), XOR
+                           and XNOR (15) and NOR2 (7); 89 repair buffers
+=========================  ================================================================
+
+A cluster therefore holds a scan flop, a clock gate, the gates of a small
+functional fix, inverters that also make a delay pair, and a buffer strong
+enough for a long connection, all RVT at one size step above the smallest
+that the flow allows: ``SDFHx2``, ``ICGx2``, ``NAND2x2``, ``NOR2x2``,
+``AOI21x1``, ``OAI21x1``, ``AO21x2``, ``OA21x2``, ``XOR2x2``, two ``INVx2``
+and ``BUFx6f``, with a ``TIELOx1`` and a ``TIEHIx1`` of its own that hold
+every input. That is 14 cells in 7.02 um of row. Each cell is
+``dont_touch`` and named ``spare_CLUSTER_KIND`` (``spare_x04y03_nand2``),
+every output is open, and the flop's clock, data, scan input and scan
+enable and the clock gate's inputs are on the cluster's low tie net. A
+spare flop is no sink of the clock tree and on no chain: the scan shift
+and flat timing checks find spare flops by name with their clock on a tie
+net and list them apart, and still fail on any other flop without a chain
+or a clock arrival.
+
+The pitch follows from the area that each level can give (design review,
+S3). In ``acq_corr`` the correlator banks fill the core, so the clusters
+sit on a regular grid: 9 x 9 squares of 13.08 um over the 117.72 um core,
+one cluster at each square's centre, less the six that fall in the two
+SRAMs or their row halos. That is 75 clusters and 1,050 cells, 2.2% of the
+partition's cells, and utilization rises from 58.0% to 59.0%, inside the
+utilization check's band of 50% to 60%.
+No row point is more than 10.5 um from a cluster's centre; at the slow
+corner a 13 um connection on M2 and M3 from a ``BUFx2`` into an ``INVx2``
+adds 8.7 ps at the receiving pin (1.2 ps of wire, 7.5 ps of driver),
+against the partition's setup margin of 14.1 ps, so a metal-only fix on a
+critical partition path drives its long connection from the spare buffer.
+
+In ``braille_acq`` the top's own cells (register bank, queue, collector,
+snapshot writer, replay reader, BIST, the job and result slices) are
+spread over the space that the partitions and SRAMs leave, mostly at less
+than 10% density, so the clusters follow the logic rather than a grid over
+the core: the core is cut into squares of 12 um, and each square that
+holds at least 40 of the top's standard cells gets a cluster at the cell
+nearest its centre. No square under a partition holds top cells, and a
+cluster's point is always a placed cell's, so none lands in a macro or its
+halo. The squares that take a cluster hold 93% of the top's cells; the
+rest are lone repeaters, ties and hold buffers along long connections.
+The plan asked for no cluster between the SRAMs, but part of the top's
+logic sits in the 15 um channels between the snapshot SRAMs (up to about
+1,400 cells in a 20 um stretch of the channel between ``u_snap1`` and
+``u_snap2``), so 22 of the 88 clusters stand in those channels, in rows
+outside the SRAM halos. Leaving them out would put that logic up to about
+45 um from a cluster.
+There are 88 clusters and 1,232 cells, 6.0% of the top's cells against
+2.2% in the partition, and no cell of the top's logic is more than 10.14
+um from a cluster's centre.
+
+The own spare check (tools/check_spares.tcl) reads a level's final
+database and fails unless every cluster holds its full mix, every spare
+input is on a tie net, every spare output is unloaded and every point of
+the logic area is within the reach of a cluster's centre (the partition's
+rows sampled every 1 um; the top's cells in the squares above). It prints
+how many spares of each kind are free, so a later ECO that uses one shows
+in it.
+
+A metal-only release takes at most one flop, one clock gate and ten gates
+(two of them inverters, one a buffer) from each cluster within reach of
+the change, so the largest change per unit is the count of clusters within
+reach of the unit's cells (tools/spare_units.tcl on the release 1.2
+databases, 10.5 um in the partition and 12 um at the top):
+
+=========================================  ========  ======================
+unit                                       clusters  largest metal change
+=========================================  ========  ======================
+``acq_corr``: correlator bank, bin 0       48        48 flops, 480 gates
+``acq_corr``: correlator bank, bin 1       44        44 flops, 440 gates
+``acq_corr``: peak search                  14        14 flops, 140 gates
+``acq_corr``: code generator               15        15 flops, 150 gates
+top: register bank (``u_acq_regs``)        6         6 flops, 60 gates
+top: candidate queue                       12        12 flops, 120 gates
+top: candidate scaler                      19        19 flops, 190 gates
+top: result collector                      19        19 flops, 190 gates
+top: snapshot writer                       24        24 flops, 240 gates
+top: replay reader                         20        20 flops, 200 gates
+top: BIST (snapshot, queue, FIFO engines)  31/10/6   31, 10 and 6 flops
+top: pass control                          4         4 flops, 40 gates
+top: ring node                             3         3 flops, 30 gates
+top: job and result slices                 28/23     28 and 23 flops
+=========================================  ========  ======================
+
+Clusters near two units serve either, so a change across units takes
+fewer than the sum. The 1.1 flush, ten flops and 154 gates, all ten flops
+in the register bank, could not have been one: only six clusters are
+within reach of that unit.
+
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+The partition's stage (eco/spare_eco.tcl, variant ``spare``) starts from
+the release 1.0 partition's ECO database; the top's (eco/top_spare_eco.tcl,
+variant ``spare``) from the release 1.1 flush database. Both share
+eco/spare_procs.tcl. Every start cell stays ``LOCKED`` while the new cells
+are legalized, fill and decaps give way only at the sites that new cells
+take, and the fill goes back. Only the tie nets, the nets whose pins
+changed and the nets that the router reports without pin access
+(DRT-1231, handled by routing those nets again) are routed again (design
+review, S4). The partition's LEF, pins and footprint stay, so the 1.2 top
+places the 1.2 partition where 1.1 had it, and ``make lef-check-1.2``
+shows that the LEF written from the 1.2 partition equals release 1.0's.
+
+At the top the stage first reads sign-off's extraction of the flush
+database at each corner. A signal net whose worst load pin is above 304 ps
+(5% under the 320 ps limit) gets a ``BUFx6f`` beside its driver, and a
+second repair round with no clock edit aims at release 1.0's margins
+(setup +19.5 ps, hold +18.5 ps) with margins of 23 and 21 ps. The 304 ps
+slew and 1.0's margins are aims, measured at sign-off and recorded.
+
+=====================  ==============================  =====================================================
+level                  configuration                   contents
+=====================  ==============================  =====================================================
+``acq_corr`` 1.2       signoff/acq_corr_1_2.toml       the spare stage's partition, frozen against the 1.0
+                                                       partition's ECO database
+``braille_acq`` 1.2    signoff/braille_acq_1_2.toml    the spare stage's top, frozen against the 1.1 top,
+                                                       with the 1.2 partition report for its ``acq_corr``
+                                                       macro
+=====================  ==============================  =====================================================
+
+The partition freezes its pins, outline, placement and clock tree, and of
+its layers only V5 and M6, which carry no signal wire (design review, S2);
+the top freezes as in 1.1. Each lists ``spare_*`` under its except list,
+and its goals bound the stage's own figures.

@@ -29,7 +29,7 @@ acq_corr_spare_inputs := eco/spare_eco.tcl eco/spare_procs.tcl $(addprefix $(acq
 $(eval $(call content_stamp,$(acq_corr_spare_stamp),cat $(acq_corr_spare_inputs) && \
 	$$(call section,$(acq_corr_config),ECO) && $$(call section,$(acq_corr_config),Spare),$(acq_corr_eco)/6_final.gds))
 $(acq_corr_spare)/6_final.gds: $(acq_corr_spare_stamp)
-	rm -rf $(acq_corr_spare)
+	rm -rf $(acq_corr_spare) $(acq_corr_work)/logs/asap7/acq_corr/spare $(acq_corr_work)/reports/asap7/acq_corr/spare
 	mkdir -p $(acq_corr_spare) $(acq_corr_work)/logs/asap7/acq_corr/spare $(acq_corr_work)/reports/asap7/acq_corr/spare
 	cp $(addprefix $(acq_corr_eco)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(acq_corr_spare)/
 	$(call spare_stages,$(acq_corr_spare_orfs),eco/spare_eco.tcl,6_0_spare,$(acq_corr_spare))
@@ -70,18 +70,19 @@ lef-check-1.2: $(acq_corr_views_1_2)/acq_corr_slow.lib $(braille_acq_lef)
 TOP_SPARE_CORES ?= 8
 braille_acq_spare := $(braille_acq_variants)/spare
 braille_acq_spare_input := build/signoff/braille_acq_spare_input
-braille_acq_spare_orfs := $(subst ACQ_CORR_VIEWS=$(abspath $(braille_acq_views)),ACQ_CORR_VIEWS=$(abspath $(acq_corr_views_1_2)),\
+braille_acq_spare_orfs := $(subst ADDITIONAL_GDS=$(abspath $(braille_acq_gds)),ADDITIONAL_GDS=$(abspath $(acq_corr_spare))/6_final.gds,\
+	$(subst ACQ_CORR_VIEWS=$(abspath $(braille_acq_views)),ACQ_CORR_VIEWS=$(abspath $(acq_corr_views_1_2)),\
 	$(subst NUM_CORES=$(BRAILLE_ACQ_CORES),NUM_CORES=$(TOP_SPARE_CORES),\
-	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=spare,$(braille_acq_orfs)))) \
+	$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=spare,$(braille_acq_orfs))))) \
 	ECO_SPEF_DIR=$(abspath $(braille_acq_spare_input))/parasitics
 braille_acq_spare_stamp := $(braille_acq_work)/stamps/spare/spare.sha
 $(eval $(call content_stamp,$(braille_acq_spare_stamp),cat eco/top_spare_eco.tcl eco/spare_procs.tcl \
 	$(addprefix $(release_1_1_top)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) \
-	$(addprefix $(acq_corr_views_1_2)/,acq_corr_slow.lib acq_corr_fast.lib) && \
+	$(addprefix $(acq_corr_views_1_2)/,acq_corr_slow.lib acq_corr_fast.lib) $(acq_corr_spare)/6_final.gds && \
 	$$(call section,$(braille_acq_config),ECO) && $$(call section,$(braille_acq_config),Spare),\
 	$(release_1_1_top)/6_final.gds $(acq_corr_views_1_2)/acq_corr_slow.lib))
 $(braille_acq_spare)/6_final.gds: $(braille_acq_spare_stamp)
-	rm -rf $(braille_acq_spare)
+	rm -rf $(braille_acq_spare) $(braille_acq_work)/logs/asap7/braille_acq/spare $(braille_acq_work)/reports/asap7/braille_acq/spare
 	mkdir -p $(braille_acq_spare) $(braille_acq_work)/logs/asap7/braille_acq/spare $(braille_acq_work)/reports/asap7/braille_acq/spare
 	signoff run signoff/braille_acq_1_1.toml --only parasitics -j $(TOP_SPARE_CORES) --out $(braille_acq_spare_input)
 	cp $(addprefix $(release_1_1_top)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_spare)/

@@ -66,7 +66,14 @@ set fill [::spare_take_fill]
 set record [open $::env(RESULTS_DIR)/6_0_spare_fill.txt w]
 puts $record [join $fill "\n"]
 close $record
+# Pins that an earlier run of the stage found without access point (TOP_SPARE_NO_ACCESS),
+# so that the route needn't stop on them again
 file delete -force $::env(RESULTS_DIR)/6_0_spare_no_access.txt
+if {[info exists ::env(TOP_SPARE_NO_ACCESS)] && [string trim $::env(TOP_SPARE_NO_ACCESS)] ne ""} {
+  set record [open $::env(RESULTS_DIR)/6_0_spare_no_access.txt w]
+  puts $record [join [split [string trim $::env(TOP_SPARE_NO_ACCESS)]] "\n"]
+  close $record
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Slews on sign-off's extraction: a signal net whose worst load pin is above the aim
@@ -226,6 +233,29 @@ route {
 set record [open $::env(RESULTS_DIR)/6_0_top_spare_nets.txt]
 set before [read $record]
 close $record
+proc ::remake_net {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 set points {}
@@ -243,7 +273,15 @@ dict for {name pins} $after {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    ::route_again [$block findNet $name]
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+      # A net that the edit session made has no guide, and the incremental route of a
+      # new session passes it by (in a first run, 109 such nets stayed unrouted): it is
+      # made again inside the window, with its name, type and pins
+      ::remake_net $net
+    } else {
+      ::route_again $net
+    }
     incr changed
   }
 }

@@ -35,6 +35,7 @@ r12     770d875     ECO, final     +14.1      0          +9.7       --        0 
 rel     155c098     ECO, final     +14.1      0          +9.7       --        0      7,266
 e01     4c5f05d     1.1 sign-off   +14.1      0          +9.7       --        0      7,266 (rel's layout)
 rel1.1  d8ac43b     ECO, final     +14.1      0          +9.7       --        0      7,266
+s02     d970496     1.2 sign-off   +14.2      0          +9.8       --        0      7,408 (1,050 spares)
 ======  ==========  =============  =========  =========  =========  ========  =====  ================
 
 Records
@@ -181,3 +182,6 @@ Release 1.2
 
 - s01_partition_spares.rst: a first run of the partition's spare-cell
   stage, 75 clusters of 14 cells, no start cell moved, routed clean.
+- s02_spare_eco.rst: release 1.2's stages by make at both levels, the start
+  check of the 1.0 and 1.1 databases, ``acq_corr_1_2`` signed off, the top's
+  stage and its sign-off, the own checks, and pictures of the spares.

@@ -25,9 +25,12 @@ start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
+  # Added: the spare clusters, each cell named spare_CLUSTER_KIND, with their tie nets
   "spare_*",
+  # Moved: a cell that the repair round resized, which no longer fits its site
+  "_15279_",
 ]
-reason = "the spare clusters are new cells named spare_CLUSTER_KIND with their tie nets; the repair round's buffers are new cells, and its resized cells may move"
+reason = "the spare clusters are new cells with their tie nets; the repair round's buffers are new cells, needing no entry, and one cell that it resized moved"
 
 # The stage's own targets
 [[goal]]

@@ -168,6 +168,7 @@ flat-timing-spare-cut:
 		{ echo "flat-timing-spare-cut: flat timing did not fail on the four cut spare clocks"; exit 1; }
 	@echo "flat-timing-spare-cut: flat timing failed with a spare's clock cut, as it must"
 
+scan-shift-spare-cut: CHECKS_STAGE = 6_final
 scan-shift-spare-cut:
 	@mkdir -p $(spare_cut)
 	python3 tests/own/spare_clock_cut.py $(flat_partition)/6_final.v $(spare_cut)/acq_corr.v

@@ -115,3 +115,6 @@ export TOP_SPARE_SLEW_AIM = 304
 # at sign-off
 export TOP_SPARE_SETUP_MARGIN = 23
 export TOP_SPARE_HOLD_MARGIN = 21
+# A pin that the stage's detailed route found without access point in s02 (DRT-1231);
+# its net is routed again from the first route session on
+export TOP_SPARE_NO_ACCESS = g_result_slice\[3\].u_slice.skid_data\[46\]$$_DFFE_PP_/SE
