@@ -478,7 +478,8 @@ has not been made yet, its last column says so.
        apart; ``make flat-timing-spare-cut`` and ``make
        scan-shift-spare-cut`` cut one spare flop's clock from its tie in
        the partition netlist and must fail on its four copies; flat timing
-       on the 1.2 top (runs/s02_spare_eco.rst says which of these ran)
+       on the 1.2 top passes in every session with 388 spare flops listed
+       apart, and both cut copies fail (runs/s02_spare_eco.rst)
    * - R41
      - The partition's ``[frozen]`` table fails as first planned: its grid
        layers M1, M2 and M5 carry signal wires too, so a tie net breaks
@@ -486,8 +487,9 @@ has not been made yet, its last column says so.
      - high
      - Freeze only V5 and M6 in the partition, and list ``spare_*`` under
        except at both levels with the reason.
-     - ``frozen`` in the sign-off of ``acq_corr_1_2`` passed (7 of 7,
-       V5 and M6 kept); the 1.2 top's in runs/s02_spare_eco.rst
+     - ``frozen`` passed in the sign-off of ``acq_corr_1_2`` (7 of 7, V5
+       and M6 kept) and of ``braille_acq_1_2`` (11 of 11, after the first
+       run named a moved resized cell), runs/s02_spare_eco.rst
    * - R42
      - A spare share of 1% gives an 18 um pitch and about 20 ps of wire to
        the nearest cluster, more than the partition's setup margin.

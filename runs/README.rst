@@ -124,6 +124,7 @@ rel     155c098     ECO 2, final   +19.5      0          +18.5      --        0 
 e01     4c5f05d     flush ECO      +12.7      0          +9.3       --        0      2,789
 rel1.1  d8ac43b     ECO 2, final   +19.5      0          +18.5      --        0      2,758 (release 1.0 top)
 rel1.1  d8ac43b     flush ECO      +12.7      0          +9.3       --        0      2,789
+s02     542d13f     spare ECO      +25.3      0          +19.5      --        0      2,966 (1,232 spares)
 ======  ==========  =============  =========  =========  =========  ========  =====  ================
 
 From t10 the figures are read after the clock tree with propagated clocks,

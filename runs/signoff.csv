@@ -76,3 +76,19 @@ braille_acq_1_1,setup_slack_ns,0.012726
 braille_acq_1_1,synth_cells,15604
 braille_acq_1_1,timed_endpoints,24164
 braille_acq_1_1,wire_length_um,422905
+braille_acq_1_2,bench_cycles_per_four,10242
+braille_acq_1_2,bench_virus_from_ns,21495
+braille_acq_1_2,bench_virus_to_ns,31219
+braille_acq_1_2,cell_area_um2,2965.91
+braille_acq_1_2,core_area_um2,139168
+braille_acq_1_2,die_area_um2,142610
+braille_acq_1_2,excepted_endpoints,240
+braille_acq_1_2,exceptions,14
+braille_acq_1_2,hold_slack_ns,0.019461
+braille_acq_1_2,max_delays_ns,1
+braille_acq_1_2,period_ns,1
+braille_acq_1_2,power_mw,161.25
+braille_acq_1_2,setup_slack_ns,0.025295
+braille_acq_1_2,synth_cells,15604
+braille_acq_1_2,timed_endpoints,24164
+braille_acq_1_2,wire_length_um,423797
