@@ -52,3 +52,8 @@ passed, 0 failed``. pytest's own durations give the wait of each test
 for its step, so they read less for the steps that ended while another
 test waited. The flow lane now sets CI's time, and global placement is
 most of it (r05).
+
+On a clean clone of 8eddd76 (release 1.2's stages and configurations in
+the tree, the SRAM models' fault-name fix in tb/), with an empty HOME and
+no other run on the machine: ``6 passed in 931.11s (0:15:31)`` and ``ci: 6
+passed, 0 failed``, 15.5 minutes of wall time.
