@@ -152,3 +152,14 @@ slew-check:
 		SLEW_SDC=constraints/braille_acq/func.sdc \
 		SLEW_LIBS='$(flat_liberty_slow) $(slew_views_$(SLEW_VARIANT))/acq_corr_slow.lib' \
 		openroad -no_init -exit -threads 1 eco/slew_check.tcl 2>&1 | grep -A5 '^slew_check'
+
+# Estimate of a split of the replay nets into a buffered branch for each pair of
+# partitions (eco/replay_split_estimate.tcl), on placement estimates in a scratch session
+REPLAY_BUFFER ?= BUFx6f_ASAP7_75t_R
+.PHONY: replay-split-estimate
+replay-split-estimate:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPLAY_BUFFER=$(REPLAY_BUFFER) \
+		SLEW_ODB=$(braille_acq_variants)/$(SLEW_VARIANT)/6_final.odb SLEW_SDC=constraints/braille_acq/func.sdc \
+		SLEW_LIBS='$(flat_liberty_slow) $(slew_views_$(SLEW_VARIANT))/acq_corr_slow.lib' \
+		openroad -no_init -exit -threads 1 eco/replay_split_estimate.tcl >build/replay_split_estimate.log 2>&1; \
+		status=$$?; grep -A4 '^replay split' build/replay_split_estimate.log; exit $$status

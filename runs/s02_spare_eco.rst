@@ -195,6 +195,18 @@ allows 800 with that reason, and the run with it has not been made, so
 reports passes (1.754% VDD and 2.193% VSS at 1.25 times virus power,
 against 3%).
 
+With the goal at 800, ``signoff run signoff/braille_acq_1_2.toml -j 6
+--record`` on the same database and build (07:33 to 08:18 on 2026-12-23,
+beside the release run's partition flow on eight threads)::
+
+    SIGNOFF PASS braille_acq_1_2: 31 passed; not applicable: antenna, rebuilt, record
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2374 s
+    figures: ... power_mw=161.25 period_ns=1 setup_slack_ns=0.025295 hold_slack_ns=0.019461 timed_endpoints=24164 ...
+
+Its 16 figures are the ``braille_acq_1_2`` rows of runs/signoff.csv; setup,
+hold and power equal the run before.
+
 =====================================  ==============  ==============  ==============
 figure, sign-off                       release 1.0     release 1.1     release 1.2
 =====================================  ==============  ==============  ==============
@@ -277,3 +289,30 @@ What was run and what was not
   and 1.1 databases.
 - The slew aim is met on standard-cell pins only; the 44 partition pins
   above 304 ps stay open.
+
+Replay nets: a split estimated
+------------------------------
+
+Each replay net is a broadcast from the replay reader to the same
+``rep_*`` pin of all four partitions: the analysis of sign-off's slow
+extraction on the 1.2 top shows five loads on each (the driver and four
+partition pins, 1 to 2.5 fF each in the partition views), 45 to 230 um
+from the driver, so the slew comes from the wire's resistance over up to
+430 um, which a stronger driver does not cut. ``make
+replay-split-estimate`` (eco/replay_split_estimate.tcl) splits each net in a
+scratch session into a left branch (``u_corr0``, ``u_corr1``) and a right
+branch (``u_corr2``, ``u_corr3``), each behind one BUFx6f 4 um under the
+partitions' south edge at the mean x of its two pins, legalizes only the
+new buffers (1.1 um at most) and compares the load-pin slews on placement
+estimates at the slow corner (2026-12-23, on this record's second top
+database)::
+
+    replay split before, on placement estimates: 136 load pins, worst 465.4 ps at u_corr0/rep_data[19], 54 above 304 ps, 51 above 320 ps
+    replay split: 68 buffers (BUFx6f_ASAP7_75t_R) on 47 nets
+    replay split after, on placement estimates: 204 load pins, worst 243.5 ps at replay_split_49/A, 0 above 304 ps, 0 above 320 ps
+
+The placement estimates' worst pin reads 37 ps under the worst on
+sign-off's extraction (465.4 ps at ``rep_data[19]`` against 502.8 ps at
+``rep_data[22]``). The split is an estimate only: it is
+not in the 1.2 top's stage, whose release run had started on commit
+189e8d0, and it has not been routed or signed off.
