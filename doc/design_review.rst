@@ -513,8 +513,11 @@ has not been made yet, its last column says so.
      - s02: the partition routed 151 nets again; the top buffered the 31
        nets above 304 ps on sign-off's extraction. Standard-cell pins went
        from 318.8 to 270.2 ps, but 44 partition input pins on
-       ``rep_data`` stay above 304 ps (501.0 ps worst, 497.3 before),
-       since their slew comes from the wire, not the driver: open
+       ``rep_data`` stay above 304 ps (502.8 ps worst at 1.2 sign-off,
+       497.3 before), since their slew comes from the wire, not the
+       driver: open for release 1.2. A routed trial that splits each
+       replay net behind one buffer for each pair of partitions takes them
+       under 242 ps (``make replay-split``, s02); it is in no release
    * - R44
      - ``make signoff`` would no longer fit a session once the spare
        stage, its sign-off and own checks join the 1.1 chain.

@@ -163,3 +163,27 @@ replay-split-estimate:
 		SLEW_LIBS='$(flat_liberty_slow) $(slew_views_$(SLEW_VARIANT))/acq_corr_slow.lib' \
 		openroad -no_init -exit -threads 1 eco/replay_split_estimate.tcl >build/replay_split_estimate.log 2>&1; \
 		status=$$?; grep -A4 '^replay split' build/replay_split_estimate.log; exit $$status
+
+# Trial, in no release: the replay nets split into a buffered branch for each pair of
+# partitions as an ECO on the routed 1.2 top (eco/replay_split_eco.tcl), in the variant
+# split, then the 1.2 top's sign-off on it into a folder of its own, and slew-check
+# SLEW_VARIANT=split. Six threads.
+REPLAY_SPLIT_CORES ?= 6
+braille_acq_split := $(braille_acq_variants)/split
+braille_acq_split_input := build/signoff/braille_acq_split_input
+braille_acq_split_orfs := $(subst ECO_SPEF_DIR=$(abspath $(braille_acq_spare_input))/parasitics,ECO_SPEF_DIR=$(abspath $(braille_acq_split_input))/parasitics,\
+	$(subst NUM_CORES=$(TOP_SPARE_CORES),NUM_CORES=$(REPLAY_SPLIT_CORES),\
+	$(subst FLOW_VARIANT=spare,FLOW_VARIANT=split,$(braille_acq_spare_orfs)))) REPLAY_BUFFER=$(REPLAY_BUFFER)
+slew_spef_split := build/signoff/braille_acq_split/parasitics/SS.spef
+slew_views_split := $(acq_corr_views_1_2)
+.PHONY: replay-split replay-split-signoff
+replay-split:
+	test -s $(braille_acq_spare)/6_final.gds
+	rm -rf $(braille_acq_split) $(braille_acq_work)/logs/asap7/braille_acq/split $(braille_acq_work)/reports/asap7/braille_acq/split
+	mkdir -p $(braille_acq_split) $(braille_acq_work)/logs/asap7/braille_acq/split $(braille_acq_work)/reports/asap7/braille_acq/split
+	signoff run signoff/braille_acq_1_2.toml --only parasitics -j $(REPLAY_SPLIT_CORES) --out $(braille_acq_split_input)
+	cp $(addprefix $(braille_acq_spare)/,1_2_yosys.v 6_final.odb 6_final.sdc 6_final.spef) $(braille_acq_split)/
+	$(call spare_stages,$(braille_acq_split_orfs),eco/replay_split_eco.tcl,6_0_split,$(braille_acq_split))
+	$(braille_acq_split_orfs) do-6_report do-gds
+replay-split-signoff:
+	signoff run signoff/braille_acq_1_2.toml -j $(REPLAY_SPLIT_CORES) -D top=$(braille_acq_split) --out build/signoff/braille_acq_split

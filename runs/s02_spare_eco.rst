@@ -313,6 +313,50 @@ database)::
 
 The placement estimates' worst pin reads 37 ps under the worst on
 sign-off's extraction (465.4 ps at ``rep_data[19]`` against 502.8 ps at
-``rep_data[22]``). The split is an estimate only: it is
-not in the 1.2 top's stage, whose release run had started on commit
-189e8d0, and it has not been routed or signed off.
+``rep_data[22]``). The split is not in the 1.2 top's stage, whose release run had started
+on commit 189e8d0.
+
+Replay nets: a routed trial of the split
+----------------------------------------
+
+``make replay-split`` (eco/replay_split_eco.tcl, six threads, in no
+release) makes the same split as an ECO on this record's routed 1.2 top,
+in the variant ``split``, in the spare stages' three sessions: every
+other cell LOCKED, the fill giving way only at the new buffers, and only
+the nets whose pins changed routed again. It ran in the working checkout
+beside the release run (runs/release_1_2.rst). Its route session was killed
+twice by the kernel for memory (the router's peak is 26 GB, beside the
+release run's routes) and ran to the end on the third start (10:33 to
+11:06), by the same commands as make's, from the edit session's database;
+then fill, report and GDS (to 11:13). Its lines::
+
+    replay split before, slow: setup 25.3, hold 40.1
+    replay split before, fast: setup 307.7, hold 19.5
+    replay split: 68 buffers (BUFx6f_ASAP7_75t_R) on 47 nets into rep_* pins
+    replay split: buffers legalized up to 1.03 um off their row
+    replay split: 115 changed nets and 0 nets for pin access routed again:
+    replay split: 0 route markers left
+    replay split: 74 fill cells gave way to new cells, 206653 went back
+    replay split: 0 start cells moved or changed:
+
+``signoff run signoff/braille_acq_1_2.toml -D top=...split --only
+parasitics,slack,electrical`` (``make replay-split-signoff`` runs the
+whole configuration; only these three ran)::
+
+    figures: period_ns=1 setup_slack_ns=0.024982 hold_slack_ns=0.019444
+    electrical: slew/func/SS 0 pins over; worst _19105_/A 0.286 ns (at most 0.32)
+
+and ``make slew-check SLEW_VARIANT=split`` on that extraction::
+
+    slew_check cell pins: worst 286.0 ps at _19105_/A, 0 above 304 ps, 0 above 320 ps
+    slew_check block pins: worst 323.0 ps at u_corr0/test_mode, 1 above 304 ps, 1 above 320 ps
+      241.6 ps u_corr0/scan_en
+
+Every ``rep_*`` pin is now under 242 ps (502.8 ps before, 44 partition
+pins above 304 ps); setup (+25.0 ps) and hold (+19.4 ps) stay as the 1.2
+top's. Left: ``u_corr0/test_mode`` at 323.0 ps, a net that 1.2 buffered at
+its driver (355.8 ps before), which the split does not touch, and a
+standard-cell pin at 286.0 ps (270.2 ps in 1.2) on a net that the router
+redrew beside a new buffer. The trial ran no DRC, LVS, IR, frozen or goals
+check, so it is no release; the split would go into the next release's
+stage.
