@@ -56,12 +56,20 @@ $(acq_corr_views_1_2)/acq_corr_slow.lib: $(acq_corr_spare)/6_final.gds
 		$(acq_corr_spare)/acq_corr_clock.txt $(acq_corr_views_1_2)/
 	cp $(acq_corr_spare)/acq_corr_slow.lib $(acq_corr_views_1_2)/
 
-# The top's LEF of the partition written from the 1.2 database equals release 1.0's
+# The top's LEF of the partition written from the 1.2 database has release 1.0's header,
+# pins and routing-layer obstructions (eco/lef_compare.py; the implant obstructions follow
+# the spares in fill sites and are counted only). The comparison must fail on a copy with
+# one pin shape moved.
 .PHONY: lef-check-1.2
 lef-check-1.2: $(acq_corr_views_1_2)/acq_corr_slow.lib $(braille_acq_lef)
 	mkdir -p $(release_1_2)
 	LEF_ODB=$(acq_corr_spare)/6_final.odb LEF_OUT=$(release_1_2)/acq_corr.lef openroad -no_init -exit flow/braille_acq/partition_lef.tcl
-	cmp $(release_1_2)/acq_corr.lef $(braille_acq_lef) && echo "lef-check-1.2: the 1.2 partition's LEF equals release 1.0's"
+	python3 eco/lef_compare.py $(release_1_2)/acq_corr.lef $(braille_acq_lef)
+	python3 -c "import re, sys; s = open(sys.argv[1]).read(); i = s.index('RECT', s.index('PIN ')); \
+		open(sys.argv[2], 'w').write(s[:i] + 'RECT 0.5 0.5 0.6 0.6 ' + s[s.index(';', i):])" \
+		$(release_1_2)/acq_corr.lef $(release_1_2)/acq_corr_bad_pin.lef
+	! python3 eco/lef_compare.py $(release_1_2)/acq_corr_bad_pin.lef $(braille_acq_lef)
+	@echo "lef-check-1.2: the comparison failed on the copy with a pin shape moved, as it must"
 
 
 # The top: the release 1.1 flush database, a second repair round on sign-off's
