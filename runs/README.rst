@@ -186,3 +186,6 @@ Release 1.2
 - s02_spare_eco.rst: release 1.2's stages by make at both levels, the start
   check of the 1.0 and 1.1 databases, ``acq_corr_1_2`` signed off, the top's
   stage and its sign-off, the own checks, and pictures of the spares.
+- release_1_2.rst: the release 1.2 run from a clean clone: both 1.2
+  sign-offs and ``--release`` pass; ``make signoff`` stopped at a wrong LEF
+  check (fixed), and ``make handoff`` failed for the top.

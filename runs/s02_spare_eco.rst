@@ -192,7 +192,7 @@ cells_resized 2, cells_moved 1, nets_rerouted 723. The goal of 600 rerouted
 nets was set before any run measured the figure; the configuration now
 allows 800 with that reason, and the run with it has not been made, so
 ``braille_acq_1_2`` is not signed off. ``make total-drop`` on both 1.2
-reports passes (1.754% VDD and 2.193% VSS at 1.25 times virus power,
+reports passes (1.985% VDD and 2.193% VSS at 1.25 times virus power,
 against 3%).
 
 With the goal at 800, ``signoff run signoff/braille_acq_1_2.toml -j 6
