@@ -57,3 +57,9 @@ On a clean clone of 8eddd76 (release 1.2's stages and configurations in
 the tree, the SRAM models' fault-name fix in tb/), with an empty HOME and
 no other run on the machine: ``6 passed in 931.11s (0:15:31)`` and ``ci: 6
 passed, 0 failed``, 15.5 minutes of wall time.
+
+On a clean clone of 628c23d with an empty HOME (2026-12-23, 14:39 to 14:51
+UTC, alone on the machine)::
+
+    ======================== 6 passed in 721.83s (0:12:01) =========================
+    ci: 6 passed, 0 failed
