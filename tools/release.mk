@@ -63,6 +63,8 @@ handoff_views_braille_acq = $(call handoff_results,braille_acq)
 # The mode SDCs are written out whole by OpenSTA from the final database with its
 # parasitics. Each port budget then names its reference register as a pin of the netlist,
 # and the files source nothing. HANDOFF_SDC_DIR reads the modes from another folder.
+# The session's make line is expanded when the recipe runs ($$(call ...)), since the release
+# 1.2 partition views' folder is set in eco/spare.mk, which is read after this file.
 handoff_sdc_dir = $(or $(HANDOFF_SDC_DIR),constraints/$(1))
 define handoff_level
 .PHONY: handoff-$(1)
@@ -93,7 +95,7 @@ handoff-$(1): $(if $(filter braille_acq,$(1)),handoff-views-braille_acq)
 		'puts "handoff: mode SDC read"' 'set_propagated_clock [all_clocks]' \
 		'write_sdc -no_timestamp $$$$::env(HANDOFF_OUT)' >$(handoff)/work/$(1)/write_sdc.tcl
 	for mode in $(handoff_modes); do \
-		$(call handoff_orfs,$(1)) run RUN_SCRIPT=$(handoff)/work/$(1)/write_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode \
+		$$(call handoff_orfs,$(1)) run RUN_SCRIPT=$(handoff)/work/$(1)/write_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode \
 			HANDOFF_ODB=$$(handoff_db_$(1))/6_final.odb HANDOFF_SPEF=$$(handoff_db_$(1))/6_final.spef \
 			HANDOFF_SDC=$(call handoff_sdc_dir,$(1))/$$$$mode.sdc HANDOFF_OUT=$(handoff)/$(1).new/sdc/$$$$mode.sdc || exit 1; \
 		test -s $(handoff)/$(1).new/sdc/$$$$mode.sdc || { echo "handoff-$(1): no $$$$mode.sdc written"; exit 1; }; \
