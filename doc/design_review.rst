@@ -526,6 +526,8 @@ has not been made yet, its last column says so.
        check them against the released ones, and sign off release 1.2
        once, keeping a target that signs off every release.
      - ``make signoff`` and ``make signoff-all`` (eco/spare.mk,
-       eco/start_check.py); release 1.2 run (runs/release_1_2.rst): 5 h
-       4 min to a false stop at lef-check-1.2, 5 h 11 min with the last
-       own checks by hand; a single passing call is still open
+       eco/start_check.py); the release 1.2 run (runs/release_1_2.rst,
+       second run, 88f1c2f): one ``make -j2 signoff`` call from a clean
+       checkout passed in 5 h 38 min, and ``make handoff`` after it in
+       4 min; the first run (189e8d0) had stopped after 5 h 4 min at
+       a wrong own check

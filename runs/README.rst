@@ -186,6 +186,11 @@ Release 1.2
 - s02_spare_eco.rst: release 1.2's stages by make at both levels, the start
   check of the 1.0 and 1.1 databases, ``acq_corr_1_2`` signed off, the top's
   stage and its sign-off, the own checks, and pictures of the spares.
-- release_1_2.rst: the release 1.2 run from a clean clone: both 1.2
-  sign-offs and ``--release`` pass; ``make signoff`` stopped at a wrong LEF
-  check (fixed), and ``make handoff`` failed for the top.
+- release_1_2.rst: release 1.2's two runs from clean clones. The second,
+  on 88f1c2f, is its release run: one ``make -j2 signoff`` call gives SIGNOFF
+  PASS at both 1.2 levels with every own check passing, ``--release``
+  passes at both, and ``make handoff`` writes both levels. The first, on
+  189e8d0, stopped at a wrong LEF check, and its hand-off failed for the top.
+- g01_gatesim_releases.rst: gate simulation of the release 1.0 and 1.1
+  configurations on the current bench; release 1.0's top fails
+  ``mbist_fault`` at one power-up draw, from the SRAM models' run count.
