@@ -63,3 +63,10 @@ UTC, alone on the machine)::
 
     ======================== 6 passed in 721.83s (0:12:01) =========================
     ci: 6 passed, 0 failed
+
+On a clean clone of d172aef (release 1.2's release records in the tree)
+with an empty HOME (2026-12-23, 21:10 to 21:26 UTC, alone on the
+machine)::
+
+    ======================== 6 passed in 952.22s (0:15:52) =========================
+    ci: 6 passed, 0 failed
