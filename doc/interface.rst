@@ -26,8 +26,9 @@ port                    direction  function
 ``ring_rst_n``          in         ring reset, active low, asynchronous at the pin
 ======================  =========  ==========================================
 
-Each reset is released inside the block through a two-flop synchronizer of
-its own clock, and every register then uses synchronous reset. The ring
+Each reset must be held low for at least one cycle of its own clock. It is
+released inside the block through a two-flop synchronizer of that clock,
+and every register then uses synchronous reset. The ring
 node takes its reset straight from the synchronizer, so it leaves reset two
 or three ``ring_clk`` cycles after ``ring_rst_n`` rises. The core reset
 passes through one more register next to each unit, so the core logic
@@ -71,8 +72,9 @@ counter counts every accepted beat from 0 after core reset, and wraps.
 
 A capture stores exactly 10,230 consecutive accepted beats (81,840 samples,
 4 ms). It starts with the first beat accepted after the arm command is taken
-by the core (see ``CMD``), and ``CAP_START`` then holds the beat counter's
-value for that first stored beat. Sample 0 of the snapshot is sample 0 of
+by the core (see ``CMD``), but a beat taken on the ``clk`` edge that ends
+the arm's cycle is not stored. ``CAP_START`` holds the beat counter's value
+for the first stored beat. Sample 0 of the snapshot is sample 0 of
 that beat, and every code phase of a candidate refers to it.
 
 Candidate port
@@ -99,7 +101,8 @@ bits      field   meaning
 ``cand_ready`` is high when the queue holds fewer than 128 candidates,
 except for one cycle ahead of each read of the queue SRAM for the scaler,
 so that a port write and a dispatch read never meet on the queue SRAM. No
-candidate is lost or reordered.
+candidate is lost or reordered. An offer may be withdrawn, or its word
+changed, before it is taken.
 A candidate whose ``phase`` is 65,472 or more is taken modulo the code
 length after scaling (see below) and gives a well-defined result.
 
@@ -184,7 +187,9 @@ status  meaning
 This node's number is 1. A request header with another number, the data
 beat behind it, and every response pass through to ``ring_out`` one
 ``ring_clk`` cycle later, unchanged. A request for this node is taken off
-the ring, and its response is sent later as two consecutive beats.
+the ring, and its response is sent as two consecutive beats, the header at
+most six ``ring_clk`` cycles after the request's data beat (with ``clk`` at
+1.0 GHz).
 
 The ring carries one access at a time. The master sends a request only
 after the response to its previous request has come back to it. Under this
@@ -212,12 +217,17 @@ address  name          type  contents
 =======  ============  ====  ===============================================
 0x00     ``ID``        R     0xAC51
 0x01     ``CMD``       W     bit 0: arm a capture, bit 1: flush the queue
-                             (release 1.1); both read as 0
+                             (release 1.1). Other bits are ignored, and all
+                             read as 0.
 0x02     ``STATUS``    R     bit 0 snapshot valid, bit 1 capture running,
                              bit 2 last arm refused, bit 3 pass running,
-                             bit 4 queue empty, bit 5 result FIFO empty
+                             bit 4 queue empty, bit 5 result FIFO empty,
+                             other bits 0
 0x03     ``PENDING``   R     candidates taken and not yet started, 0 to 132
-0x04     ``RESULTS``   R     results in the FIFO, 0 to 128
+0x04     ``RESULTS``   R     results in the FIFO, the one offered on
+                             ``res_data`` included, 0 to 128. A result
+                             leaves the count one ``clk`` edge after its
+                             transfer.
 0x05     ``CAP_LO``    R     ``CAP_START`` bits 15:0
 0x06     ``CAP_HI``    R     ``CAP_START`` bits 31:16
 0x09     ``FLUSHES``   R     flushes taken, bits 7:0, wrapping (release 1.1)
@@ -235,9 +245,11 @@ A write of 1 to ``CMD`` bit 0 is taken by the core in the cycle that the
 request reaches it. The arm is accepted when no capture is running and
 either the snapshot valid flag is clear or ``PENDING`` is zero. Otherwise
 it is refused. ``STATUS`` bit 2 is set by a refused arm and cleared by an
-accepted one. An accepted arm clears the valid flag at once and starts the
-capture with the next accepted beat. When the last beat is written the
-capture ends and the flag is set.
+accepted one. An accepted arm clears the valid flag at once and starts a
+capture (see Sample port for its first beat). The capture runs (``STATUS``
+bit 1) from the accepted arm until its last beat is written, three or four
+``clk`` cycles after that beat is taken, and the flag is then set. A second
+arm is refused during that time, also before the first beat is stored.
 
 ``PENDING`` counts a candidate from the cycle that it is taken at the port
 until its pass starts, through the queue, the scaler and a partition's job
@@ -345,7 +357,8 @@ A pass reads words 0 to 1,279, one every eight cycles, and broadcasts beat
 8w + j to every partition in cycle 8w + j of the pass, 10,240 cycles in all.
 The partitions use beats 0 to 10,229. A pass starts when no pass is running,
 the snapshot is valid, the credit rule holds, at least one partition holds a
-job, and either all four hold a job or no other candidate is ready to load.
+job, and either all four hold a job or no other candidate is in the queue
+(its port register included) or the scaler.
 The jobs of a pass are loaded during the previous pass, so passes follow
 each other with a gap of at most 260 cycles when candidates are waiting.
 
@@ -505,8 +518,9 @@ cycle after it. A partition without a next
 job at ``rep_start`` sits out that pass. The beats of a pass arrive in
 10,240 consecutive cycles with ``rep_valid`` high. The sums of a pass are
 written into one of the partition's two sum SRAMs, alternating by job, and
-the peak search reads them during the next pass. Its result is offered on
-``res_valid`` and held until taken.
+the peak search reads them as soon as the job's fourth sum is written, in
+the same pass or early in the next. Its result is offered on ``res_valid``
+and held until taken.
 
 Memory BIST
 -----------

@@ -111,8 +111,10 @@ A pass reads the 1,280 snapshot words, one every eight cycles, so it takes
 sustained goal of four candidates per 10,500 cycles leaves 260 cycles
 between passes. Jobs are double-buffered in the partitions, so the queue
 scales and loads the next four jobs during the current pass, and the gap is
-only the pipeline's turnaround. The peak search of a pass runs in the first
-few hundred cycles of the next pass, on the other sum SRAM. The sustained
+only the pipeline's turnaround. The peak search reads a job's sums as soon
+as the job's fourth sum is written, in the same pass or early in the next,
+and offers the result about 540 cycles after the fourth dump. The next job
+writes its sums into the other SRAM. The sustained
 run measures 10,242 cycles for four candidates, on the frozen RTL and again
 with the register slices added after it (see Paths across the die).
 
