@@ -195,11 +195,12 @@ $(acq_corr_views)/acq_corr_slow.lib: $(acq_corr_eco)/6_final.gds
 		$(acq_corr_eco)/acq_corr_clock.txt $(acq_corr_views)/
 	cp $(acq_corr_eco)/acq_corr_slow.lib $(acq_corr_views)/
 
-# CI entry: model, bench and mutants at both levels, the release 1.1 bench, the partition through
-# placement with its checks, and the early sign-off checks of both levels. The checks of the
-# sources and the flow share nothing, so they run in two lanes side by side: the function lane
-# on seven threads and the flow lane on eight, whose placement repeats only at a fixed count.
-ci_function_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-function-1.1
+# CI entry: model, bench and mutants at both levels, the release 1.1 and 1.3 benches, the ring
+# handshake under skewed reset copies, the partition through placement with its checks, and
+# the early sign-off checks of both levels. The checks of the sources and the flow share
+# nothing, so they run in two lanes side by side: the function lane on seven threads and the
+# flow lane on eight, whose placement repeats only at a fixed count.
+ci_function_steps := ci-model ci-function-braille_acq ci-function-acq_corr ci-function-1.1 ci-function-1.3 ci-ring-reset
 ci_flow_steps := ci-acq_corr ci-braille_acq
 ci_steps := $(ci_function_steps) $(ci_flow_steps)
 CI_FUNCTION_CORES ?= 7
@@ -257,12 +258,13 @@ include tools/checks.mk
 # ORFS's own steps (each -j1 above) must run in order.
 # make signoff builds release 1.0's partition and top and release 1.1's top only as far
 # as release 1.2's ECOs start from them (eco/spare.mk), checks that they are the released
-# ones, and signs off release 1.2. With make -j2 the partition's stages and sign-off run
-# beside the top's flow. make signoff-all signs off every release: 1.0, then 1.1
-# (eco/eco.mk), whose ECO runs beside the 1.0 top's sign-off, then 1.2.
+# ones, builds release 1.2's partition and top, and signs off release 1.3 (eco/ring_reset.mk):
+# release 1.2's partition and the 1.3 top. With make -j2 the partition's stages and
+# sign-off run beside the top's flow. make signoff-all signs off every release: 1.0, then
+# 1.1 (eco/eco.mk), whose ECO runs beside the 1.0 top's sign-off, then 1.2 and 1.3.
 .PHONY: signoff signoff-all signoff-acq_corr signoff-braille_acq own-checks-1.0
-signoff: start-check checks-1.2
-signoff-all: own-checks-1.0 checks-1.1 checks-1.2
+signoff: start-check checks-1.3
+signoff-all: own-checks-1.0 checks-1.1 checks-1.2 checks-1.3
 
 own-checks-1.0: signoff-acq_corr signoff-braille_acq
 	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=eco CORR_VARIANT=eco
@@ -283,3 +285,4 @@ signoff-braille_acq: signoff-acq_corr top-eco
 -include tools/release.mk
 include eco/eco.mk
 include eco/spare.mk
+include eco/ring_reset.mk

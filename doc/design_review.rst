@@ -187,10 +187,16 @@ Second review
      - high
      - The core side ignores the request line after its reset until it has
        seen it low, the ring side drops its request when it sees the core
-       reset (caught by an asynchronously asserted synchronizer), and the
-       access is answered with status 01.
+       reset, and the access is answered with status 01. The reset is caught
+       by an asynchronously asserted synchronizer in ``ring_clk``. Since
+       release 1.3 the access sequence reads that copy registered once more,
+       so its registers see one value of it in a cycle, and the copy itself
+       only resets the request line, so the line can't rise after the core
+       has left a short reset. The ring reset's copy in ``clk`` is
+       registered the same way ahead of the capture gate and ``access``.
      - ``reset_core`` (a pulse of a few ns right after a ring write of
-       ``CMD``)
+       ``CMD``); ``make ring-reset``, which lets one register see the copy
+       0.3 ns late (tests/units/tb_ring_reset.sv)
    * - R20
      - The ring has no flow control but a node serves one access at a time,
        so a second access, or a passing beat, could meet the response.

@@ -243,7 +243,12 @@ enters reset on the second ``clk`` edge after ``rst_n`` falls and leaves it
 three or four cycles after ``rst_n`` rises. Each domain's reset is also
 synchronized into the other domain, where it clears that side's half of the
 ring handshake, so that a short reset of either side can't leave a request
-set on one side only.
+set on one side only. That copy is asserted asynchronously, so it is
+registered once more in its destination clock before the handshake reads
+it (release 1.3). Every register of the ring node's access sequence, and
+the core's capture gate and ``access`` register, then see one value of it
+in a cycle. The core reset's copy itself also resets the ring node's
+request line, which must not rise in the cycle that the register adds.
 
 The only crossings are the ring handshake and the two resets. The handshake
 has a request line and a response line, each through ``sync_2ff``, and the
@@ -744,3 +749,51 @@ The partition freezes its pins, outline, placement and clock tree, and of
 its layers only V5 and M6, which carry no signal wire (design review, S2);
 the top freezes as in 1.1. Each lists ``spare_*`` under its except list,
 and its goals bound the stage's own figures.
+
+Release 1.3: registered reset copies
+------------------------------------
+
+In releases 1.0 to 1.2 the two cross-domain reset copies come straight
+from their ``reset_sync`` flops, which assert as soon as the pin falls, and
+the handshake reads them as data: ``core_down`` in the ring node steers
+``state``, ``req``, ``status`` and ``req_wdata``, and in ``acq_regs`` the
+ring reset copy enables the capture gate and feeds ``access``. A reset
+edge just before a clock edge can then reach one of these registers a
+cycle before another. A core reset can leave ``req`` set with the node
+back in IDLE, so the core never sees the request line low and the ring
+answers status 01 for good, and a ring reset in the capture cycle can
+replay the previous arm or flush. Release 1.3 registers each copy once
+more in its destination clock, and only that flop reaches the handshake
+logic. A short pulse is still caught, since the copy stays high until two
+clock edges after the pin rises. The register alone would let the ring
+node raise its request for an access caught by a core reset in the cycle
+before it sees the registered copy, and a core that has left a short reset
+by then takes that request (the bench's ``reset_core`` run fails so). The
+core reset's copy itself therefore also resets the request line, a
+synchronous reset of that one flop.
+
+The change is an ECO on the routed release 1.2 top, so the earlier sources
+and stages stay. eco/ring_reset_rtl.patch applies to release 1.1's copy in
+build/release_1_3/src, and eco/ring_reset_eco.tcl edits the 1.2 top's
+spare database into variant ``ring`` in the same three sessions as the
+spare stage. Each synchronizer flop keeps its place and drives a new
+inverter into a new scan flop on its own clock leaf, whose QN takes every
+load that the copy had. The new flop joins the chain ahead of the nearest
+chained flop on that leaf. A new AND gate ahead of the request flop's D pin
+takes the core reset copy's inverse, which the synchronizer's QN already
+is. The partition is release 1.2's.
+
+=====================  ==============================  =====================================================
+level                  configuration                   contents
+=====================  ==============================  =====================================================
+``braille_acq`` 1.3    signoff/braille_acq_1_3.toml    the ring reset ECO's top, frozen against the 1.2 top,
+                                                       with the 1.2 partition report for its ``acq_corr``
+                                                       macro
+=====================  ==============================  =====================================================
+
+The top freezes as in 1.2 and lists the two new flops under its except
+list. ``make ring-reset`` runs tests/units/tb_ring_reset.sv, in which a
+shadow copy of the ring node or ``acq_regs`` sees the copy 0.3 ns late and
+one register takes its value from the shadow at that edge. Every skewed
+case fails on the sources of releases 1.1 and 1.2 and passes on 1.3's.
+
