@@ -63,8 +63,13 @@ $(release_1_3_top)/6_final.gds: $(braille_acq_work)/stamps/ring/ring.sha
 	cp $(release_1_3_synth)/1_2_yosys.v $(release_1_3_top)/1_2_yosys.v
 	$(call spare_stages,$(release_1_3_top_orfs),eco/ring_reset_eco.tcl,6_0_ring,$(release_1_3_top))
 	$(release_1_3_top_orfs) do-6_report do-gds
-.PHONY: eco-ring
-eco-ring: spare-braille_acq
+
+# The release 1.2 partition and top that the ECO starts from, against eco/release_starts.txt
+.PHONY: start-check-1.3 eco-ring
+start-check-1.3: spare-braille_acq
+	python3 eco/start_check.py --for 1.3
+
+eco-ring: start-check-1.3
 	$(MAKE) -j1 --no-print-directory $(release_1_3_top)/6_final.gds
 
 # Sign-off of release 1.3: the top on release 1.2's partition and its sign-off
