@@ -194,3 +194,12 @@ Release 1.2
 - g01_gatesim_releases.rst: gate simulation of the release 1.0 and 1.1
   configurations on the current bench; release 1.0's top fails
   ``mbist_fault`` at one power-up draw, from the SRAM models' run count.
+
+Release 1.3
+===========
+
+- e02_ring_reset.rst: the cross-domain reset copies registered in their
+  destination clock, the skew bench that fails on release 1.1's sources
+  and passes on 1.3's, a first patch that the top bench's ``reset_core``
+  run failed, and the function sign-off of the 1.3 configuration; the
+  layout ECO has not run.
