@@ -24,11 +24,13 @@ handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 	ACQ_CORR_VIEWS=$(abspath $(handoff_views_acq_corr)) ACQ_CORR_LEF=$(abspath $(braille_acq_lef))
 handoff_results = $(handoff)/work/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 # The databases handed off are the signed-off ones. Release 1.2 (make handoff) hands off
-# both levels' spare stages; RELEASE=1.1 the flush ECO's top and RELEASE=1.0 the release
-# 1.0 top, each with the release 1.0 partition (its ECO variant) and its views.
+# both levels' spare stages; RELEASE=1.3 the ring reset ECO's top with the 1.2 partition;
+# RELEASE=1.1 the flush ECO's top and RELEASE=1.0 the release 1.0 top, each with the
+# release 1.0 partition (its ECO variant) and its views.
 RELEASE ?= 1.2
-handoff_db_acq_corr = $(if $(filter 1.2,$(RELEASE)),$(acq_corr_spare),$(acq_corr_eco))
-handoff_db_braille_acq = $(if $(filter 1.0,$(RELEASE)),$(braille_acq_eco),$(if $(filter 1.1,$(RELEASE)),$(release_1_1_top),$(braille_acq_spare)))
+handoff_db_acq_corr = $(if $(filter 1.2 1.3,$(RELEASE)),$(acq_corr_spare),$(acq_corr_eco))
+handoff_db_braille_acq = $(if $(filter 1.0,$(RELEASE)),$(braille_acq_eco),$(if $(filter 1.1,$(RELEASE)),$(release_1_1_top),\
+	$(if $(filter 1.3,$(RELEASE)),$(release_1_3_top),$(braille_acq_spare))))
 
 # The SRAMs' Liberty views are typical only, and every view above them says so
 handoff_note_acq_corr := fakeram7_256x32 has a typical Liberty view only, and its arcs are typical\n   at every corner.
@@ -57,7 +59,7 @@ handoff-views-braille_acq:
 
 # The partition's views are the ones that the release's top was built on: abstract-acq_corr's,
 # or for release 1.2 abstract-acq_corr-1.2's
-handoff_views_acq_corr = $(if $(filter 1.2,$(RELEASE)),$(acq_corr_views_1_2),$(acq_corr_views))
+handoff_views_acq_corr = $(if $(filter 1.2 1.3,$(RELEASE)),$(acq_corr_views_1_2),$(acq_corr_views))
 handoff_views_braille_acq = $(call handoff_results,braille_acq)
 
 # The mode SDCs are written out whole by OpenSTA from the final database with its
