@@ -86,3 +86,43 @@ placement 13:07 against 6:38, and the detailed route's first two
 iterations alone 29 minutes against 30:48 for the whole route in release
 1.0). The 1.2 top had not been rebuilt when this record was written, so
 neither the ECO nor the 1.3 sign-off has run.
+
+The rebuild on a clean clone of 0327151 (``make -j2 signoff-acq_corr_1_2
+spare-braille_acq``) had reached the top's first release 1.0 ECO round by
+then. On the way the partition's spare stage printed the same lines as in
+the release 1.2 run (75 clusters, 1050 cells, 2100 spare inputs tied, 150
+tie nets and 1 net for pin access routed again: net4016, 0 route markers,
+1502 fill cells gave way and 55913 went back, 0 start cells moved), and
+the partition's 1.2 configuration signed off again with setup +14.2 ps and
+hold +9.8 ps, as in release 1.2::
+
+    SIGNOFF PASS acq_corr_1_2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+(lock is not applicable in a clone outside the project's folder.)
+
+Trial of the edit session
+-------------------------
+
+To try the script before the 1.2 top exists, its edit session ran on that
+rebuild's base top (the flow's routed top before any ECO, not a release
+database), with the flow's own extraction standing in for sign-off's, the
+release 1.3 synthesis for the new flops' names, and three threads. It ran
+in a minute::
+
+    ring reset eco: u_ring_node.core_reset on clknet_3_7__leaf_ring_clk after u_core_reset_ring.rst,
+      1 loads moved from _02735_, chained ahead of u_ring_node.state\[2\]$_DFF_P_
+    ring reset eco: u_acq_regs.ring_reset on clknet_2_1_0_clk_north_net_regs after u_ring_reset_core.rst,
+      3 loads moved from _02753_, chained ahead of u_acq_regs.u_req_sync.meta$_SDFF_PP0_
+    ring reset eco: u_ring_node.req$_SDFFE_PP0P_ D through ring_eco_req_clear with _02735_
+    ring reset eco: 5 cells added, the repair added 47 and resized 1: wire9996
+
+The five cells land within 2 um of the synchronizer flops. The repair's 47
+cells belong to the base top, which misses setup by 6.6 ps and hold by 3.6
+ps before any ECO. The 1.2 top meets both by more than the stage's 15 ps
+margins at sign-off, so there only the new paths can take repair cells.
+The synthesis of the 1.3 sources names the new flops
+``u_ring_node.core_reset$_DFF_P_`` and ``u_acq_regs.ring_reset$_DFF_P_``,
+as the 1.3 configuration's except list has them, and keeps
+``u_ring_node.req$_SDFFE_PP0P_``. Its route session, with 110 nets to
+route because of that repair, was still running when this record was
+written, and no figure of it is used.
