@@ -70,3 +70,13 @@ machine)::
 
     ======================== 6 passed in 952.22s (0:15:52) =========================
     ci: 6 passed, 0 failed
+
+CI on a clean clone of 9526fbf with an empty HOME, beside a layout rebuild
+on eight threads, on a machine that runs the flow at about half the earlier
+pace (``ci-acq_corr`` 1,999 s against 929 s), with the release 1.3 bench
+and ``ci-ring-reset`` added to the function lane::
+
+    ======================== 8 passed in 2213.18s (0:36:53) ========================
+    ci: 8 passed, 0 failed
+
+37 minutes, over the 20-minute aim; the flow lane sets it.
