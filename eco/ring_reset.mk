@@ -41,7 +41,8 @@ $(release_1_3_synth)/1_2_yosys.v: $(release_1_3)/stamps/synth.sha
 synth-1.3: $(release_1_3_synth)/1_2_yosys.v
 
 # The ECO, in the top's variant ring, on the release 1.2 top and sign-off's extraction
-# of it, in three sessions as the spare stage. Eight threads.
+# of it, in three sessions as the spare stage: edit (the spare cells taken, written to
+# 6_0_ring_used.txt), route, and a last session that checks the placement. Eight threads.
 RING_ECO_CORES ?= 8
 RING_SETUP_MARGIN ?= 15
 RING_HOLD_MARGIN ?= 15
@@ -83,7 +84,7 @@ own-checks-1.3: eco-ring
 	$(MAKE) -j1 --no-print-directory own-checks CHECKS_STAGE=6_final TOP_VARIANT=ring CORR_VARIANT=spare \
 		CHECKS_DESIGN=$(release_1_3)/design.json CHECKS_OUT=build/checks_1_3
 	$(MAKE) -j1 --no-print-directory spares-acq_corr spares-braille_acq spares-bad scan-shift-spare-cut \
-		TOP_VARIANT=ring CORR_VARIANT=spare CHECKS_OUT=build/checks_1_3
+		TOP_VARIANT=ring CORR_VARIANT=spare CHECKS_OUT=build/checks_1_3 SPARES_TOP_USED=$(release_1_3_top)/6_0_ring_used.txt
 	$(MAKE) -j1 --no-print-directory lef-check-1.2
 
 checks-1.3: signoff-braille_acq_1_3 own-checks-1.3

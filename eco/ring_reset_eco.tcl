@@ -1,9 +1,11 @@
-# Release 1.3 ECO on the routed release 1.2 top: each cross-domain reset copy is
-# registered once more in its destination clock. The copy's synchronizer flop keeps
-# its place and drives a new inverter into the new flop, whose output takes over every
-# load that the copy had. The new flops join a scan chain of their own clock beside
-# the nearest flop on the copy's clock leaf. The core reset copy also clears the ring
-# node's request flop through a new gate at its D pin. Only the new cells are placed,
+# Release 1.3 ECO on the routed release 1.2 top, a change of metal and vias only: each
+# cross-domain reset copy is registered once more in its destination clock by release
+# 1.2's spare cells. For each copy, the cluster with a free flop and inverter nearest
+# the copy's synchronizer and loads gives both: the synchronizer drives the inverter,
+# the inverter the flop, and the flop's output takes over every load that the copy
+# had. The flop joins a scan chain of its own clock ahead of the nearest chained flop on
+# the copy's clock leaf. The core reset copy also clears the ring node's request flop
+# through a spare AO21 at its D pin. No cell is added, moved or resized, the fill stays,
 # and only the nets whose pins changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -61,10 +63,6 @@ set before_insts [::spare_cells_now]
 set record [open $::env(RESULTS_DIR)/6_0_ring_start.txt w]
 puts $record $before_insts
 close $record
-set fill [::spare_take_fill]
-set record [open $::env(RESULTS_DIR)/6_0_ring_fill.txt w]
-puts $record [join $fill "\n"]
-close $record
 file delete -force $::env(RESULTS_DIR)/6_0_spare_no_access.txt
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -85,10 +83,85 @@ set synth [open $::env(ECO_SYNTH_NETLIST)]
 set netlist [read $synth]
 close $synth
 
-# The new flop of each copy, named as the synthesis of the patched RTL names it
-set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
-set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
-set added {}
+# Free spare cells by cluster: the cluster's point is its flop's place
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(x\d+y\d+)_(\w+)$} [$inst getName] -> cluster kind] && ![string match tie* $kind]} {
+    dict set clusters $cluster $kind $inst
+  }
+}
+if {![dict size $clusters]} {
+  error "ring reset eco: the start database has no spare cells"
+}
+proc ::free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 0
+    }
+    if {([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK")
+        && ([$iterm getNet] eq "NULL" || ![string match spare_* [[$iterm getNet] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+proc ::distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+# The cluster that holds free cells of every kind asked for, at the least wire from the
+# driver through the cluster to the farthest load
+proc ::take_spares {kinds driver loads} {
+  set best ""
+  dict for {cluster cells} $::clusters {
+    set cost ""
+    foreach kind $kinds {
+      if {![dict exists $cells $kind] || ![::free_spare [dict get $cells $kind]]} {
+        set cost ""
+        break
+      }
+      set point [dict get $cells $kind]
+      set far 0
+      foreach load $loads {
+        set far [expr {max($far, [::distance $point $load])}]
+      }
+      set cost [expr {[::distance $driver $point] + $far}]
+    }
+    if {$cost ne "" && ($best eq "" || $cost < $least)} {
+      set best $cluster
+      set least $cost
+    }
+  }
+  if {$best eq ""} {
+    error "ring reset eco: no cluster has a free $kinds"
+  }
+  set taken {}
+  foreach kind $kinds {
+    set inst [dict get $::clusters $best $kind]
+    $inst setDoNotTouch 0
+    lappend taken $inst
+    lappend ::used $inst
+  }
+  puts [format "ring reset eco: cluster %s for %s, %.1f um of wire to the farthest load" $best $kinds \
+    [expr {double($least) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  return $taken
+}
+# A spare input leaves its tie net for a net of the change
+proc ::retie {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set tie [$iterm getNet]
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $tie setDoNotTouch 1
+  $iterm connect $net
+}
+
+# Each copy's new register is a spare flop, and a spare inverter gives it the copy: the
+# synchronizer's QN is the copy's inverse, and the flop's QN is then the registered
+# inverse for the copy's old loads. The synthesis of the patched RTL must have each
+# register as a plain flop.
+set used {}
 foreach {register copy} {u_ring_node.core_reset u_core_reset_ring.rst u_acq_regs.ring_reset u_ring_reset_core.rst} {
   set pattern "\\\\[string map {. \\.} $register](\\\$_\[A-Z0-9_\]+_) "
   if {![regexp $pattern $netlist -> type]} {
@@ -109,27 +182,22 @@ foreach {register copy} {u_ring_node.core_reset u_core_reset_ring.rst u_acq_regs
   if {![llength $loads] || [llength [$root getBTerms]]} {
     error "ring reset eco: [$root getName] has no load or reaches a port"
   }
-
-  # The synchronizer's QN is the inverse of the copy: the inverter gives the copy
-  # itself to the new flop, whose QN is then the registered inverse for the old loads
+  lassign [::take_spares {inv1 sdfh} $source [lmap iterm $loads {$iterm getInst}]] invert flop
   set stem ring_eco_[string map {. _} $register]
-  set flop [odb::dbInst_create $block $scan_flop $register$type]
-  dict set registers $register $flop
-  set invert [odb::dbInst_create $block $inverter ${stem}_inv]
   set d_net [odb::dbNet_create $block ${stem}_d]
   set q_net [odb::dbNet_create $block ${stem}_qn]
-  [$invert findITerm A] connect $root
+  ::retie $invert A $root
   [$invert findITerm Y] connect $d_net
-  [$flop findITerm D] connect $d_net
-  [$flop findITerm CLK] connect $clock
+  ::retie $flop D $d_net
+  ::retie $flop CLK $clock
   [$flop findITerm QN] connect $q_net
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $q_net
   }
+  dict set registers $register $flop
 
   # Scan: ahead of the nearest chained flop on the same clock leaf
-  lassign [$source getLocation] x y
   set next ""
   foreach iterm [$clock getITerms] {
     set peer [$iterm getInst]
@@ -137,8 +205,7 @@ foreach {register copy} {u_ring_node.core_reset u_core_reset_ring.rst u_acq_regs
         || [[$peer findITerm SI] getNet] eq "NULL" || [string match spare_* [$peer getName]]} {
       continue
     }
-    lassign [$peer getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set distance [::distance $peer $flop]
     if {$next eq "" || $distance < $nearest} {
       set next $peer
       set nearest $distance
@@ -149,69 +216,52 @@ foreach {register copy} {u_ring_node.core_reset u_core_reset_ring.rst u_acq_regs
   }
   set chain_in [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  [$flop findITerm SI] connect $chain_in
-  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  ::retie $flop SI $chain_in
+  ::retie $flop SE [[$next findITerm SE] getNet]
   [$next findITerm SI] connect $q_net
-  puts "ring reset eco: $register on [$clock getName] after $copy, [llength $loads] loads moved from\
-    [$root getName], chained ahead of [$next getName]"
-
-  # Both new cells start at the synchronizer flop
-  foreach inst [list $invert $flop] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-  }
+  puts "ring reset eco: $register is [$flop getName] on [$clock getName] after $copy through [$invert getName],\
+    [llength $loads] loads moved from [$root getName], chained ahead of [$next getName]"
 }
-# The core reset copy itself also resets the request line: an AND ahead of its D pin
-# takes the synchronizer's QN, which is the copy's inverse
+
+# The core reset copy itself also resets the request line: a spare AO21, whose B input
+# stays on its low tie, ANDs the synchronizer's QN, the copy's inverse, into the request
+# flop's D pin
 set request [::register u_ring_node.req]
 set copy_n [[[::register u_core_reset_ring.rst] findITerm QN] getNet]
 set next_state [[$request findITerm D] getNet]
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] ring_eco_req_clear]
+lassign [::take_spares ao21 [::register u_core_reset_ring.rst] [list $request]] gate
 set cleared [odb::dbNet_create $block ring_eco_req_clear_d]
-[$gate findITerm A] connect $copy_n
-[$gate findITerm B] connect $next_state
+::retie $gate A1 $copy_n
+::retie $gate A2 $next_state
 [$gate findITerm Y] connect $cleared
 [$request findITerm D] disconnect
 [$request findITerm D] connect $cleared
-lassign [$request getLocation] x y
-$gate setLocation $x $y
-$gate setPlacementStatus PLACED
-lappend added $gate
 puts "ring reset eco: [$request getName] D through [$gate getName] with [$copy_n getName]"
 
-global_connect
-::spare_legalize $before_insts
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts [format "ring reset eco: %s placed at %.3f %.3f" [$inst getName] \
-    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-}
+# No cell is added, moved or resized: a change of metal and vias only. The new paths
+# must meet the stage's margins as they are.
+set record [open $::env(RESULTS_DIR)/6_0_ring_used.txt w]
+puts $record [join [lsort [lmap inst $used {$inst getName}]] "\n"]
+close $record
+puts "ring reset eco: [llength $used] spare cells used: [lsort [lmap inst $used {$inst getName}]]"
 ::report_slack "after the edits (placement estimates on changed nets)"
-
-# Repair of the new paths, with the clock tree left alone. Every start path is above
-# these margins at sign-off, so only the new ones can be touched.
-repair_timing -setup -hold -setup_margin $::env(RING_SETUP_MARGIN) -hold_margin $::env(RING_HOLD_MARGIN)
-::report_slack "repaired (placement estimates on changed nets)"
-set repair 0
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
-    if {![string match ring_eco_* $name] && $inst ni $added} {
-      $inst rename ring_eco_repair_$repair
-      incr repair
-    }
-  } elseif {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-}
-puts "ring reset eco: [llength $added] cells added, the repair added $repair and resized [llength $resized]: [lsort $resized]"
-::spare_legalize $before_insts
-foreach register {u_ring_node.core_reset u_acq_regs.ring_reset} {
+set worst {}
+foreach register {u_ring_node.core_reset u_acq_regs.ring_reset u_ring_node.req} {
   set name [[dict get $registers $register] getName]
   report_checks -path_delay min_max -to [get_pins $name/D] -format full_clock_expanded
   report_checks -path_delay min_max -from [get_cells $name] -format full_clock_expanded
+  foreach {check margin} [list max $::env(RING_SETUP_MARGIN) min $::env(RING_HOLD_MARGIN)] {
+    foreach side {D QN} {
+      set slack [get_property [get_pins $name/$side] slack_$check]
+      puts [format "ring reset eco: %s/%s %s slack %.1f ps" $name $side [dict get {max setup min hold} $check] $slack]
+      if {$slack < $margin} {
+        lappend worst "$name/$side [dict get {max setup min hold} $check] $slack"
+      }
+    }
+  }
+}
+if {[llength $worst]} {
+  error "ring reset eco: new paths under the stage's margins: $worst"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_ring_place.odb
 }
@@ -275,11 +325,6 @@ fill {
 set record [open $::env(RESULTS_DIR)/6_0_ring_start.txt]
 set before_insts [read $record]
 close $record
-set record [open $::env(RESULTS_DIR)/6_0_ring_fill.txt]
-set fill [split [string trim [read $record]] "\n"]
-close $record
-lassign [::spare_fill_back $fill] dropped kept
-puts "ring reset eco: $dropped fill cells gave way to new cells, $kept went back"
 check_placement -verbose
 set moved [::spare_moved $before_insts]
 puts "ring reset eco: [llength $moved] start cells moved or changed: [lsort $moved]"

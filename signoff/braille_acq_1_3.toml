@@ -1,6 +1,7 @@
 # Braille-ACQ top level, release 1.3: the release 1.2 top with each cross-domain reset
 # copy registered once more in its destination clock, as an ECO on the routed top
-# (eco/ring_reset_eco.tcl), placing the release 1.2 partition. Modes, budgets and macros
+# (eco/ring_reset_eco.tcl, a change of metal and vias only on release 1.2's spare cells),
+# placing the release 1.2 partition. Modes, budgets and macros
 # are those of release 1.2; the design is the release 1.3 patched copy.
 include = ["signoff/braille_acq.limits.toml", "signoff/braille_acq.bumps.toml"]
 design = "build/release_1_3/design.json"
@@ -19,24 +20,25 @@ synth = "build/release_1_3/synth/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
-# The release 1.2 top is the start
+# The release 1.2 top is the start. The ECO is a change of metal and vias only: it
+# takes release 1.2's spare cells, so every cell and the fill keep their places.
 [frozen]
 start = "$start/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  # Added: the two new flops, each a new sink of the clock tree
-  "u_ring_node.core_reset$_DFF_P_", "u_acq_regs.ring_reset$_DFF_P_",
+  # The two spare flops that became the registered copies, each a new sink of its clock's tree
+  "spare_x18y21_sdfh", "spare_x17y21_sdfh",
 ]
-reason = "each reset copy gets a new flop in its destination clock, a new sink of that clock's tree; the inverters ahead of them are new cells, needing no entry"
+reason = "each reset copy is registered by a spare flop of release 1.2, which leaves its tie net for a leaf of its destination clock's tree and so becomes a new sink of that tree"
 
-# The stage's own targets: two flops and two inverters, with room for a few repair
-# buffers on their paths, nothing removed or moved, and the nets whose pins change
-# (each copy's net, the new flops' nets, the clock leaves, scan enables and chain
-# links they join) with the wires that the router redraws beside them
+# The stage's own targets: no cell added, removed, resized or moved, and the nets whose
+# pins change (each copy's net, the new nets of the spare cells, the clusters' tie nets,
+# the clock leaves, scan enables and chain links that the flops join, and the request
+# flop's D net) with the wires that the router redraws beside them
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -44,11 +46,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 6
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 2
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

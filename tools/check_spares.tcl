@@ -1,5 +1,7 @@
 # Spare cells of a level's final database: the mix of each cluster, inputs on tie nets,
-# outputs unloaded, and a cluster within reach of every row of the logic area.
+# outputs unloaded, and a cluster within reach of every row of the logic area. A spare
+# that an ECO took is named in SPARES_USED (a file, a name a line): it must drive a load
+# and have every input on a net, and any other spare must be free.
 # openroad -no_init -exit tools/check_spares.tcl, with SPARES_DB (the database),
 # SPARES_MIX (kind=master pairs), SPARES_DISTANCE (reach in um, straight to a cluster's
 # centre), SPARES_AREA (rows, by default, or cells) with SPARES_SAMPLE (the sampling
@@ -17,6 +19,17 @@ foreach pair [expr {[info exists ::env(SPARES_MIX)] ? $::env(SPARES_MIX) : {
 }
 set reach [expr {[info exists ::env(SPARES_DISTANCE)] ? $::env(SPARES_DISTANCE) : 10.5}]
 set step [expr {[info exists ::env(SPARES_SAMPLE)] ? $::env(SPARES_SAMPLE) : 1.0}]
+
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set stream [open $::env(SPARES_USED)]
+  set used [lsearch -all -inline -not [split [string trim [read $stream]] "\n"] {}]
+  close $stream
+  if {![llength $used]} {
+    puts "SPARES FAIL $database: SPARES_USED names no spare"
+    exit 1
+  }
+}
 
 read_db $database
 set block [ord::get_db_block]
@@ -60,6 +73,12 @@ proc ::tie_net {net} {
 
 # Mix, ties and loads
 set free {}
+set taken {}
+foreach name $used {
+  if {![regexp {^spare_([^_]+)_(.+)$} $name -> cluster kind] || ![dict exists $clusters $cluster $kind]} {
+    ::fail "$name is listed as used, but is no spare cell"
+  }
+}
 dict for {cluster cells} $clusters {
   dict for {kind master} $mix {
     if {![dict exists $cells $kind]} {
@@ -71,11 +90,31 @@ dict for {cluster cells} $clusters {
       ::fail "[$inst getName] is [[$inst getMaster] getName], not $master"
       continue
     }
+    if {[string match tie* $kind]} {
+      if {![$inst isDoNotTouch]} {
+        ::fail "[$inst getName] is not dont_touch"
+      }
+      continue
+    }
+    if {[$inst getName] in $used} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && ![llength [$net getBTerms]])} {
+            ::fail "[$inst getName] is listed as used, but [$inst getName]/[[$iterm getMTerm] getName] drives nothing"
+          }
+        } elseif {$net eq "NULL"} {
+          ::fail "[$inst getName] is listed as used, but [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        }
+      }
+      dict incr taken $kind
+      continue
+    }
     if {![$inst isDoNotTouch]} {
       ::fail "[$inst getName] is not dont_touch"
-    }
-    if {[string match tie* $kind]} {
-      continue
     }
     set clean 1
     foreach iterm [$inst getITerms] {
@@ -230,9 +269,13 @@ dict for {kind master} $mix {
   }
 }
 puts "spares: free [join $counts {, }]"
+if {[llength $used]} {
+  puts "spares: used [join [lmap {kind count} $taken {list $kind $count}] {, }]: [lsort $used]"
+}
 if {[llength $failures]} {
   puts "SPARES FAIL $database: [llength $failures] failures in [dict size $clusters] clusters, first: [lindex $failures 0]"
   exit 1
 }
-puts "SPARES PASS $database: [dict size $clusters] clusters of [dict size $mix] cells, all free,\
+puts "SPARES PASS $database: [dict size $clusters] clusters of [dict size $mix] cells,\
+  [expr {[llength $used] ? "all free but the [llength $used] listed as used" : "all free"}],\
   every point of the logic area ($area) within $reach um"

@@ -118,7 +118,8 @@ $(flat_logs): $(flat_out)/%.log:
 # Spare cells (release 1.2) on the final databases: every cluster's full mix, inputs on tie
 # nets, outputs open, and the reach derived in doc/plan.rst (Spare cells): in the partition
 # every row point, at the top every cell of the top's logic (squares of the stage's pitch
-# with at least its count of cells, as flow/braille_acq/config.mk sets them)
+# with at least its count of cells, as flow/braille_acq/config.mk sets them). An ECO's
+# spares are listed in SPARES_TOP_USED (release 1.3: the ring reset ECO's list).
 SPARES_CORR_REACH ?= 10.5
 SPARES_TOP_REACH ?= 12
 SPARES_TOP_PITCH ?= 12
@@ -131,12 +132,13 @@ spares-acq_corr:
 
 spares-braille_acq: CHECKS_STAGE = 6_final
 spares-braille_acq:
-	SPARES_DB=$(checks_top_odb) SPARES_DISTANCE=$(SPARES_TOP_REACH) SPARES_AREA=cells \
+	SPARES_DB=$(checks_top_odb) SPARES_DISTANCE=$(SPARES_TOP_REACH) SPARES_AREA=cells SPARES_USED=$(SPARES_TOP_USED) \
 		SPARES_PITCH=$(SPARES_TOP_PITCH) SPARES_LOGIC=$(SPARES_TOP_LOGIC) \
 		openroad -no_init -exit -threads 1 tools/check_spares.tcl
 
 # The spare check on two bad copies of the partition's database, on which it must fail
-# (SPARES FAIL, not a crash): one cluster removed, and one spare's output used
+# (SPARES FAIL, not a crash): one cluster removed, one spare's output used, and a free
+# spare listed as used
 spares-bad: CHECKS_STAGE = 6_final
 spares-bad:
 	@mkdir -p $(CHECKS_OUT)/spares_bad
@@ -151,7 +153,14 @@ spares-bad:
 		grep -E '^(spares|SPARES)' $(CHECKS_OUT)/spares_bad/$$bad.check; \
 		grep -q '^SPARES FAIL' $(CHECKS_OUT)/spares_bad/$$bad.check || \
 			{ echo "spares-bad: the check did not fail on the bad copy ($$bad)"; exit 1; }; \
-	done; echo "spares-bad: the check failed on both bad copies, as it must"
+	done
+	@grep -m1 -o 'spare_x[0-9]*y[0-9]*_sdfh' $(basename $(call checks_odb,acq_corr)).def >$(CHECKS_OUT)/spares_bad/listed.txt
+	@SPARES_DB=$(call checks_odb,acq_corr) SPARES_DISTANCE=$(SPARES_CORR_REACH) SPARES_USED=$(CHECKS_OUT)/spares_bad/listed.txt \
+		openroad -no_init -exit -threads 1 tools/check_spares.tcl >$(CHECKS_OUT)/spares_bad/listed.check 2>&1; \
+		grep -E '^(spares|SPARES)' $(CHECKS_OUT)/spares_bad/listed.check; \
+		grep -q '^SPARES FAIL' $(CHECKS_OUT)/spares_bad/listed.check || \
+			{ echo "spares-bad: the check did not fail with a free spare listed as used"; exit 1; }
+	@echo "spares-bad: the check failed on all three bad inputs, as it must"
 
 # Flat timing (func, slow) and scan shift on a partition netlist with one spare flop's
 # clock cut from its tie: both must fail for that flop, not for another reason
