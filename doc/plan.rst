@@ -681,7 +681,9 @@ input is on a tie net, every spare output is unloaded and every point of
 the logic area is within the reach of a cluster's centre (the partition's
 rows sampled every 1 um; the top's cells in the squares above). It prints
 how many spares of each kind are free, so a later ECO that uses one shows
-in it.
+in it. An ECO writes the spares that it takes to a list, and the check
+then requires each of them to drive a load with every input on a net, and
+fails on a listed spare that is still free.
 
 A metal-only release takes at most one flop, one clock gate and ten gates
 (two of them inverters, one a buffer) from each cluster within reach of
@@ -776,12 +778,20 @@ The change is an ECO on the routed release 1.2 top, so the earlier sources
 and stages stay. eco/ring_reset_rtl.patch applies to release 1.1's copy in
 build/release_1_3/src, and eco/ring_reset_eco.tcl edits the 1.2 top's
 spare database into variant ``ring`` in the same three sessions as the
-spare stage. Each synchronizer flop keeps its place and drives a new
-inverter into a new scan flop on its own clock leaf, whose QN takes every
-load that the copy had. The new flop joins the chain ahead of the nearest
-chained flop on that leaf. A new AND gate ahead of the request flop's D pin
-takes the core reset copy's inverse, which the synchronizer's QN already
-is. The partition is release 1.2's.
+spare stage. It is a change of metal and vias only: it takes release 1.2's
+spare cells and adds, moves or resizes none. For each copy, the cluster
+with a free flop and inverter at the least wire from the copy's
+synchronizer through the cluster to the farthest load gives both. The
+synchronizer's QN, which is the copy's inverse, drives the spare
+inverter, the inverter the spare ``SDFHx2``, whose clock leaves its tie net
+for the synchronizer's clock leaf, and the flop's QN takes every load that
+the copy had. The flop joins the chain ahead of the nearest chained flop on
+that leaf. A spare ``AO21x2``, whose third input stays on its cluster's low
+tie, ANDs the synchronizer's QN into the request flop's D pin. The new
+paths must meet the stage's margins of 15 ps without repair, and the edit
+session stops if one does not. The spares taken are written to
+6_0_ring_used.txt, which the own spare check reads. The partition is
+release 1.2's.
 
 =====================  ==============================  =====================================================
 level                  configuration                   contents
@@ -791,8 +801,10 @@ level                  configuration                   contents
                                                        macro
 =====================  ==============================  =====================================================
 
-The top freezes as in 1.2 and lists the two new flops under its except
-list. ``make ring-reset`` runs tests/units/tb_ring_reset.sv, in which a
+The top freezes as in 1.2 and also keeps its base layers, the cells and
+fill in their places; the two spare flops, new sinks of the clock trees,
+are its except list, and its goals allow no cell added, removed, resized
+or moved. ``make ring-reset`` runs tests/units/tb_ring_reset.sv, in which a
 shadow copy of the ring node or ``acq_regs`` sees the copy 0.3 ns late and
 one register takes its value from the shadow at that edge. Every skewed
 case fails on the sources of releases 1.1 and 1.2 and passes on 1.3's.

@@ -23,7 +23,8 @@ fault-source-1.3: eco-source-1.3
 	patch -s -p1 -N --batch -d $(release_1_3_src) <$(FAULT)
 
 # Synthesis of the patched RTL by the top's own flow settings, as for release 1.1.
-# equiv proves the ECO's netlist against it, and the ECO names its new flops after it.
+# equiv proves the ECO's netlist against it, and the ECO checks that each new register
+# is a plain flop in it.
 release_1_3_synth := $(release_1_3)/synth
 release_1_3_synth_work := $(release_1_3)/synth_work
 release_1_3_orfs := $(subst $(release_1_1_synth_work),$(release_1_3_synth_work),$(subst FLOW_VARIANT=flush,FLOW_VARIANT=ring,$(release_1_1_orfs)))

@@ -303,11 +303,25 @@ dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     set net [$block findNet $name]
     # A net that the edit session made has no guide, and a new session's incremental
-    # route passes it by, so it is made again inside the window
+    # route passes it by, so it is made again inside the window. A cluster's tie net and
+    # its free spares stay dont_touch, which is lifted only while the net is reconnected.
+    set held {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 0
+        lappend held [$iterm getInst]
+      }
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
-      ::remake_net $net
+      set net [::remake_net $net]
     } else {
       ::route_again $net
+    }
+    $net setDoNotTouch $net_held
+    foreach inst $held {
+      $inst setDoNotTouch 1
     }
     lappend changed $name
   }
