@@ -295,6 +295,24 @@ proc ::remake_net {net} {
   }
   return $net
 }
+# Nets of pins that an earlier route found without access may hold spares too
+rename ::route_again ::route_again_plain
+proc ::route_again {net} {
+  set held {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      lappend held [$iterm getInst]
+    }
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  ::route_again_plain $net
+  $net setDoNotTouch $net_held
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 set after [::net_pins]
