@@ -109,3 +109,11 @@ ci-function-1.3: eco-source-1.3
 	signoff run signoff/braille_acq_1_3.toml --only lock,design,bench -j $(CI_FUNCTION_CORES) --out build/ci/braille_acq_1_3_function
 
 ci-ring-reset: ring-reset
+
+# Picture of the ECO's spare cells and new nets on the routed 1.3 top, for the run record
+.PHONY: picture-ring
+picture-ring:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(release_1_3_top)/6_final.odb PICTURE_USED=$(release_1_3_top)/6_0_ring_used.txt \
+		PICTURE_STEM=$(abspath $(release_1_3_top))/ring openroad -gui -no_init eco/ring_picture.tcl
+	mkdir -p doc/pictures
+	convert $(release_1_3_top)/ring_cells.png -resize 800x -colors 32 doc/pictures/ring_eco_cells.png

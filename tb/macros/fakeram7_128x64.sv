@@ -14,13 +14,15 @@ module fakeram7_128x64 (
     // Planted fault for the BIST bench: bit 5 of word 37 stuck at 0, in every
     // macro with +test=mbist_fault alone. With +mbist_fault=NAME,NAME,... it
     // sits in BIST run k only in the macros whose path holds the k-th name.
-    // We count the runs by their first two writes, zeros to words 0 and 1.
+    // A run counts once its first element has written zeros to every word in
+    // order, a word a cycle. The gate netlist's power-up state may write zeros
+    // to a few words before the reset, but never sweeps the whole macro.
     bit stuck;
     logic stuck_now;
     bit scheduled = 1'b0;
     bit [31:0] faulty_runs = '0;
     int bist_runs = 0;
-    bit zeros_at_first = 1'b0;
+    int zero_words = 0;
 
     // A name matches a path that holds its dot-separated parts in that order, so that
     // corr0.g_sram[0] finds the RTL's u_corr0.g_sram[0].u_sram.u_macro and the gate
@@ -72,9 +74,14 @@ module fakeram7_128x64 (
     end
 
     always_ff @(posedge clk) begin
-        zeros_at_first <= ce_in && we_in && addr_in == 0 && wd_in == '0;
-        if (zeros_at_first && ce_in && we_in && addr_in == 1 && wd_in == '0)
-            bist_runs <= bist_runs + 1;
+        if (ce_in && we_in && wd_in == '0 && int'(addr_in) == zero_words) begin
+            if (zero_words == $size(mem) - 1) begin
+                zero_words <= 0;
+                bist_runs <= bist_runs + 1;
+            end else
+                zero_words <= zero_words + 1;
+        end else
+            zero_words <= ce_in && we_in && wd_in == '0 && addr_in == 0 ? 1 : 0;
     end
 
     assign stuck_now = scheduled ? bist_runs >= 1 && bist_runs <= 32 && faulty_runs[5'(bist_runs - 1)] : stuck;
