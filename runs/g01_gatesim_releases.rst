@@ -62,3 +62,19 @@ writes after the bench releases the reset.
 
 The release 1.0 top was signed off with the bench of its day (runs/release_1_0.rst);
 its configuration is not signed off again on this bench.
+
+Later: the models' run count
+----------------------------
+
+0d563a6 changed the count in all three models: a run counts once its
+first element has written zeros to every word in order, a word a cycle,
+which no power-up state does before the reset. The release 1.3 sign-off
+(runs/e02_ring_reset.rst) had failed the same item the same way on the
+1.3 synthesised top at the draw seed2 (the result macro's run read
+``mbist_fail`` low); with the changed models gatesim passes 24 of 24
+there, seed2 included, with every planted fault reported in its own run.
+
+With the changed models, ``signoff run signoff/braille_acq.toml --only
+gatesim`` on a rebuild of release 1.0's top, whose routed netlist and DEF
+equal release 1.0's by eco/release_starts.txt, passes 22 of 22, the draw
+seed1 included.
