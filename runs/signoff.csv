@@ -92,3 +92,19 @@ braille_acq_1_2,setup_slack_ns,0.025295
 braille_acq_1_2,synth_cells,15604
 braille_acq_1_2,timed_endpoints,24164
 braille_acq_1_2,wire_length_um,423797
+braille_acq_1_3,bench_cycles_per_four,10242
+braille_acq_1_3,bench_virus_from_ns,21495
+braille_acq_1_3,bench_virus_to_ns,31219
+braille_acq_1_3,cell_area_um2,2965.91
+braille_acq_1_3,core_area_um2,139168
+braille_acq_1_3,die_area_um2,142610
+braille_acq_1_3,excepted_endpoints,240
+braille_acq_1_3,exceptions,14
+braille_acq_1_3,hold_slack_ns,0.01944
+braille_acq_1_3,max_delays_ns,1
+braille_acq_1_3,period_ns,1
+braille_acq_1_3,power_mw,161.252
+braille_acq_1_3,setup_slack_ns,0.025092
+braille_acq_1_3,synth_cells,15645
+braille_acq_1_3,timed_endpoints,24176
+braille_acq_1_3,wire_length_um,423849
