@@ -201,5 +201,7 @@ Release 1.3
 - e02_ring_reset.rst: the cross-domain reset copies registered in their
   destination clock, the skew bench that fails on release 1.1's sources
   and passes on 1.3's, a first patch that the top bench's ``reset_core``
-  run failed, and the function sign-off of the 1.3 configuration; the
-  layout ECO has not run.
+  run failed, the function sign-off of the 1.3 configuration, the rebuild
+  of the 1.2 databases, the metal-and-via ECO on release 1.2's spares, and
+  the 1.3 sign-off (SIGNOFF PASS on the second full run, after the SRAM
+  models' BIST run count was fixed) with the own checks.

@@ -80,3 +80,12 @@ and ``ci-ring-reset`` added to the function lane::
     ci: 8 passed, 0 failed
 
 37 minutes, over the 20-minute aim; the flow lane sets it.
+
+CI on a clean clone of 559eb8c with an empty HOME, beside the release 1.3
+sign-off and own checks (eight and more threads)::
+
+    ======================== 8 passed in 2668.09s (0:44:28) ========================
+    ci: 8 passed, 0 failed
+
+44 minutes, over the 20-minute aim; the flow lane sets it, and the
+sign-off beside it slowed both lanes.
