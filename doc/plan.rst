@@ -765,8 +765,7 @@ cycle before another. A core reset can leave ``req`` set with the node
 back in IDLE, so the core never sees the request line low and the ring
 answers status 01 for good, and a ring reset in the capture cycle can
 replay the previous arm or flush. Release 1.3 registers each copy once
-more in its destination clock, and only that flop reaches the handshake
-logic. A short pulse is still caught, since the copy stays high until two
+more in its destination clock before the handshake reads it. A short pulse is still caught, since the copy stays high until two
 clock edges after the pin rises. The register alone would let the ring
 node raise its request for an access caught by a core reset in the cycle
 before it sees the registered copy, and a core that has left a short reset

@@ -158,7 +158,7 @@ reason = "the response word, written once with the acknowledge and held until th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "both resets are asynchronous at the pin and are released by a reset synchronizer in each domain; the copy that each synchronizer brings into the other domain is registered once more there, and only that register reaches the handshake logic"
+reason = "both resets are asynchronous at the pin and are released by a reset synchronizer in each domain; the copy that each synchronizer brings into the other domain is registered once more in its destination clock before the handshake reads it, and the core reset's copy itself also resets the ring node's request line"
 
 # The candidate word's bits 18:0 are reserved
 [[allow]]
