@@ -89,3 +89,12 @@ sign-off and own checks (eight and more threads)::
 
 44 minutes, over the 20-minute aim; the flow lane sets it, and the
 sign-off beside it slowed both lanes.
+
+CI on a clean clone of 743a787 with an empty HOME, at the lowest
+scheduling priority beside the first stages of the release 1.3 run
+(eight threads)::
+
+    ======================== 8 passed in 2251.35s (0:37:31) ========================
+    ci: 8 passed, 0 failed
+
+38 minutes, over the 20-minute aim; the flow lane sets it.
