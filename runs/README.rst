@@ -205,3 +205,6 @@ Release 1.3
   of the 1.2 databases, the metal-and-via ECO on release 1.2's spares, and
   the 1.3 sign-off (SIGNOFF PASS on the second full run, after the SRAM
   models' BIST run count was fixed) with the own checks.
+- release_1_3.rst: release 1.3's release run, one ``make -j2 signoff`` on a
+  clean clone of 743a787 that ends in the 1.3 sign-off, ``--release`` and
+  the 1.3 hand-off; not finished, resumed in the same clone.
