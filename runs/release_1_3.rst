@@ -28,7 +28,7 @@ Status
 The run is not finished, so release 1.3 is not released and ``make
 handoff`` still writes release 1.2's views by default.
 
-First part, 2026-12-24 22:00 to 2026-12-25 03:50 UTC
+First part, 2026-12-24 22:00 to 2026-12-25 03:40 UTC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==============  =====================
@@ -36,18 +36,31 @@ stage                                  time (UTC)      wall
 =====================================  ==============  =====================
 partition flow, RTL to routed GDS      22:00 to 23:41  101 min (route 47)
 partition ECO, views                   23:41 to 00:30  49 min
-partition spare stage (six threads)    00:28 to        the first route round
-                                                       stopped by DRT-1231 at
-                                                       01:10, as in release
-                                                       1.2
-top flow, floorplan to routed GDS      00:30 to
+partition spare stage (six threads)    00:28 to 02:07  99 min, 41 of them in
+                                                       a route round stopped
+                                                       by DRT-1231, as in
+                                                       release 1.2
+1.2 partition views                    02:07 to 02:10  3 min
+``acq_corr_1_2`` sign-off              02:10 to 02:56  46 min
+top flow, floorplan to routed GDS      00:30 to 02:44  134 min
+top ECO round 1                        02:44 to        cut off in its route
 =====================================  ==============  =====================
 
-The lines that the release 1.2 run printed came out the same so far::
+Every line that the release 1.2 run printed came out the same so far::
 
     23:47:09 eco before, slow: setup 13.9, hold 25.7                  (partition)
     00:29:05 spare: 75 clusters, 1050 cells
     01:11:43 spare: 2100 spare inputs tied, 150 tie nets and 1 nets for pin access routed again: net4016
+    02:00:50 spare: 0 start cells moved or changed
+    02:48:32 eco before, slow: setup -6.6, hold 3.4                   (top, round 1)
+    02:56:10 SIGNOFF PASS acq_corr_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``signoff run --release`` on ``acq_corr_1_2`` started beside it at 02:57
+(four threads, its own folder) and had passed lock, design, bench and
+coverage when it was cut off. The part still to run is the top's two ECO
+rounds, the flush ECO, the start check, the top's spare stage, the ring
+reset ECO, the 1.3 sign-off, the own checks, ``--release`` on both
+configurations and the hand-off, about 9 hours.
 
 CI on a clean clone of 743a787 passed beside the first stages (8 passed
 in 2,251 s, runs/c01_ci.rst).
