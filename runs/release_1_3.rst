@@ -28,7 +28,7 @@ Status
 The run is not finished, so release 1.3 is not released and ``make
 handoff`` still writes release 1.2's views by default.
 
-First part, 2026-12-24 22:00 to 2026-12-25 03:40 UTC
+First part, 2026-12-24 22:00 to 2026-12-25 03:37 UTC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==============  =====================
@@ -43,7 +43,7 @@ partition spare stage (six threads)    00:28 to 02:07  99 min, 41 of them in
 1.2 partition views                    02:07 to 02:10  3 min
 ``acq_corr_1_2`` sign-off              02:10 to 02:56  46 min
 top flow, floorplan to routed GDS      00:30 to 02:44  134 min
-top ECO round 1                        02:44 to        cut off in its route
+top ECO round 1                        02:44 to 03:37  stopped in its route
 =====================================  ==============  =====================
 
 Every line that the release 1.2 run printed came out the same so far::
@@ -57,7 +57,7 @@ Every line that the release 1.2 run printed came out the same so far::
 
 ``signoff run --release`` on ``acq_corr_1_2`` started beside it at 02:57
 (four threads, its own folder) and had passed lock, design, bench and
-coverage when it was cut off. The part still to run is the top's two ECO
+coverage when both were stopped at 03:37 (``make`` exit 143). The part still to run is the top's two ECO
 rounds, the flush ECO, the start check, the top's spare stage, the ring
 reset ECO, the 1.3 sign-off, the own checks, ``--release`` on both
 configurations and the hand-off, about 9 hours.
