@@ -57,10 +57,11 @@ Every line that the release 1.2 run printed came out the same so far::
 
 ``signoff run --release`` on ``acq_corr_1_2`` started beside it at 02:57
 (four threads, its own folder) and had passed lock, design, bench and
-coverage when both were stopped at 03:37 (``make`` exit 143). The part still to run is the top's two ECO
-rounds, the flush ECO, the start check, the top's spare stage, the ring
-reset ECO, the 1.3 sign-off, the own checks, ``--release`` on both
-configurations and the hand-off, about 9 hours.
+coverage when both were stopped at 03:37 (``make`` exit 143). The part
+still to run is the top's two ECO rounds, the flush ECO, the start check,
+the top's spare stage, the ring reset ECO, the 1.3 sign-off, the own
+checks, ``--release`` on both configurations and the hand-off, about 9
+hours.
 
 CI on a clean clone of 743a787 passed beside the first stages (8 passed
 in 2,251 s, runs/c01_ci.rst).
