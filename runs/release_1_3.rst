@@ -1,5 +1,5 @@
 Release 1.3: one ``make signoff`` from a clean checkout
-======================================================
+=======================================================
 
 Release 1.3's layout was first signed off on databases that were put
 together step by step (runs/e02_ring_reset.rst). Its release run is one
@@ -65,3 +65,55 @@ hours.
 
 CI on a clean clone of 743a787 passed beside the first stages (8 passed
 in 2,251 s, runs/c01_ci.rst).
+
+Second part, 2026-12-25 05:04 to 10:25 UTC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same call in the same clone. The stages that had finished kept their
+stamps and did not run again, except the ``acq_corr_1_2`` sign-off, whose
+target signs off at every call. The top ECO round that was cut off ran
+again from its start.
+
+=====================================  ==============  =====================
+stage                                  time (UTC)      wall
+=====================================  ==============  =====================
+``acq_corr_1_2`` sign-off, again       05:04 to 05:57  53 min
+top ECO round 1                        05:04 to 06:38  94 min (route 73)
+top ECO round 2                        06:38 to 07:41  63 min (route 47)
+flush ECO                              07:41 to 08:47  66 min (route 51)
+start check                            08:47           PASS
+top spare stage                        08:47 to 10:24  97 min, one route
+                                                       round (70 min)
+=====================================  ==============  =====================
+
+Again every line equals release 1.2's (runs/release_1_2.rst)::
+
+    05:09:24 eco before, slow: setup -6.6, hold 3.4                   (top, round 1)
+    06:38:54 eco before, fast: setup 308.2, hold 16.2                 (top, round 2)
+    07:42:38 flush eco: 183 cells added, 154 of them the synthesized flush logic
+    07:43:13 flush eco: 455 nets changed, 1511 nets beside new or resized cells, all routed again
+    08:47:45 PASS start_check: 16 lines equal the record (acq_corr 1.0, braille_acq 1.0, braille_acq 1.1: ECO lines, netlist and DEF hashes)
+    08:51:50 top spare eco before, slow: setup 12.7, hold 40.0
+    08:52:02 top spare eco: worst load pin slew 497.3 ps on sign-off's extraction, 31 nets above 304 ps
+    08:52:13 top spare eco: 88 clusters, 1232 cells
+    08:53:06 top spare eco: 2464 spare inputs tied, 176 tie nets, 223 changed nets and 1 nets for pin access routed again: net6388
+    10:03:22 top spare eco: 0 route markers left
+    10:06:19 top spare eco: 2 start cells moved or changed: _15279_ place4563
+    05:57:08 SIGNOFF PASS acq_corr_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``signoff run --release`` on ``acq_corr_1_2`` ran again once that
+sign-off had passed (05:57 to 06:58, four threads, its own folder)::
+
+    06:58:15 SIGNOFF PASS acq_corr_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its mutants item passed with three survivors (code_generator.sv line 170,
+dump_writer.sv line 47 and mbist_engine.sv line 159). The sign-off inside
+``make`` left the same three and peak_search.sv line 52, as did the 1.2
+sign-off on the databases rebuilt for runs/e02_ring_reset.rst, and
+tb/README.rst explains all four.
+
+The part was stopped by hand at 10:25, one minute after the top's spare
+stage had written its GDS, so that this working period ends between
+stages. Still to run are the ring reset ECO on the 1.2 top, the 1.3
+sign-off and the own checks, ``--release`` on the 1.3 configuration and
+the hand-off, about 5 to 6 hours.
