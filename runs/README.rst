@@ -207,4 +207,5 @@ Release 1.3
   models' BIST run count was fixed) with the own checks.
 - release_1_3.rst: release 1.3's release run, one ``make -j2 signoff`` on a
   clean clone of 743a787 that ends in the 1.3 sign-off, ``--release`` and
-  the 1.3 hand-off; not finished, resumed in the same clone.
+  the 1.3 hand-off; not finished (the first clone was lost with its
+  machine, and a fresh clone reached the ring reset ECO).

@@ -13,20 +13,24 @@ off the 1.3 top and runs every own check on it. ``signoff run --release``
 on the 1.3 configuration and ``make handoff RELEASE=1.3`` follow in the
 same clone. The log carries a time stamp on every line.
 
-On this machine the flow runs at about half the pace of the release 1.2
-run (the partition's flow took 101 minutes against 38), so the whole call
-takes about 13 hours. It cannot finish within one working
-period of the machine, whose processes end with it. The run is therefore
-resumed with the same command in the same clone, at the same commit and
-with nothing changed in the clone. Finished stages keep their content
-stamps and run again only when their inputs change, and a stage that was
-cut off runs again from its start.
+The first clone ran on a machine at about half the pace of the release 1.2
+run (the partition's flow took 101 minutes against 38), where the whole
+call takes about 13 hours, longer than one working period of the machine,
+whose processes end with it. It was resumed once with the same command in
+the same clone. Finished stages kept their content stamps, and a stage
+that was cut off ran again from its start. The machine was then replaced,
+and the clone and its build folder went with it, so the run started again
+on a fresh clone of 743a787 (third part, below). The new machine runs at
+about the release 1.2 run's pace, where the call to the hand-off takes
+about 7 hours and still does not fit one working period.
 
 Status
 ------
 
 The run is not finished, so release 1.3 is not released and ``make
-handoff`` still writes release 1.2's views by default.
+handoff`` still writes release 1.2's views by default. Release 1.2 at
+88f1c2f is the last release that is signed off, and its views have the
+race that release 1.3 mends.
 
 First part, 2026-12-24 22:00 to 2026-12-25 03:37 UTC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,3 +121,73 @@ stage had written its GDS, so that this working period ends between
 stages. Still to run are the ring reset ECO on the 1.2 top, the 1.3
 sign-off and the own checks, ``--release`` on the 1.3 configuration and
 the hand-off, about 5 to 6 hours.
+
+Third part: a fresh clone, 2026-12-25 21:26 to 2026-12-26 02:54 UTC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clone was lost with its machine, so the same call started again
+on a fresh clone of 743a787 with an empty build/ folder, at the Makefile's
+thread counts and with the locked limits reachable. Nothing came from an
+earlier build.
+
+=====================================  ==============  =====================
+stage                                  time (UTC)      wall
+=====================================  ==============  =====================
+partition flow, RTL to routed GDS      21:26 to 22:15  49 min
+partition ECO, views                   22:15 to 22:36  21 min
+partition spare stage (six threads)    22:36 to 23:15  39 min, with the route
+                                                       round stopped by
+                                                       DRT-1231, as in
+                                                       release 1.2
+``acq_corr_1_2`` sign-off              23:16 to 23:40  24 min
+top flow, floorplan to routed GDS      22:37 to 23:33  56 min
+top ECO round 1                        23:33 to 00:11  38 min
+top ECO round 2                        00:11 to 00:55  44 min
+flush ECO                              00:55 to 01:45  50 min
+start check                            01:45           PASS
+top spare stage                        01:45 to 02:33  48 min, one route
+                                                       round (37 min)
+ring reset ECO                         02:33 to 02:54  stopped in its
+                                                       detailed route
+=====================================  ==============  =====================
+
+Every line again equals release 1.2's, and the ring reset ECO's lines
+equal those of runs/e02_ring_reset.rst::
+
+    22:18:18 eco before, slow: setup 13.9, hold 25.7                  (partition)
+    22:36:42 spare: 75 clusters, 1050 cells
+    22:53:08 spare: 2100 spare inputs tied, 150 tie nets and 1 nets for pin access routed again: net4016
+    23:12:43 spare: 0 start cells moved or changed
+    23:34:56 eco before, slow: setup -6.6, hold 3.4                   (top, round 1)
+    00:13:41 eco before, fast: setup 308.2, hold 16.2                 (top, round 2)
+    00:57:53 flush eco: 183 cells added, 154 of them the synthesized flush logic
+    00:58:18 flush eco: 455 nets changed, 1511 nets beside new or resized cells, all routed again
+    01:45:03 PASS start_check: 16 lines equal the record (acq_corr 1.0, braille_acq 1.0, braille_acq 1.1: ECO lines, netlist and DEF hashes)
+    01:47:18 top spare eco before, slow: setup 12.7, hold 40.0
+    01:47:25 top spare eco: worst load pin slew 497.3 ps on sign-off's extraction, 31 nets above 304 ps
+    01:47:31 top spare eco: 88 clusters, 1232 cells
+    01:47:57 top spare eco: 2464 spare inputs tied, 176 tie nets, 223 changed nets and 1 nets for pin access routed again: net6388
+    02:24:16 top spare eco: 0 route markers left
+    02:25:22 top spare eco: 2 start cells moved or changed: _15279_ place4563
+    02:36:03 ring reset eco before, slow: setup 25.3, hold 40.1
+    02:36:06 ring reset eco: 5 spare cells used: spare_x17y21_inv1 spare_x17y21_sdfh spare_x18y21_ao21 spare_x18y21_inv1 spare_x18y21_sdfh
+    02:36:08 ring reset eco: u_ring_node.req$_SDFFE_PP0P_/D hold slack 45.8 ps
+    02:36:33 ring reset eco: 15 changed nets and 0 nets for pin access routed again: _00452_ ...
+    23:39:53 SIGNOFF PASS acq_corr_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+``signoff run --release`` on ``acq_corr_1_2`` ran once that sign-off had
+passed (23:40 to 00:16, four threads, its own folder)::
+
+    00:15:36 SIGNOFF PASS acq_corr_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its mutants item passed with the four survivors that tb/README.rst
+explains (code_generator.sv line 170, dump_writer.sv line 47,
+mbist_engine.sv line 159 and peak_search.sv line 52).
+
+The part was stopped by hand at 02:54, 17 minutes into the ring reset
+ECO's detailed route, so that this working period ends with its record
+landed. Still to run, in this clone with the same command or else again
+from a fresh clone, are the ring reset ECO from its start (about 80
+minutes), the 1.3 sign-off with the own checks beside it (about 50), and
+``--release`` on the 1.3 configuration with the hand-off (about 50), about
+3 hours.
